@@ -1,0 +1,55 @@
+// ============================================================================
+// sram_256x128.sv
+// Wrapper of the fakeram_256x128 macro
+// ============================================================================
+
+module sram_256x128 #(
+  parameter bit OUTPUT_REGISTER = 1'b1
+) (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_mode,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    address,
+  input  logic [128-1:0] write_data,
+  output logic [128-1:0] read_data
+);
+
+  logic          macro_clk;
+  logic          macro_enable;
+  logic          macro_write;
+  logic [7:0]    macro_address;
+  logic [128-1:0] macro_write_data;
+  logic [128-1:0] macro_read_data;
+
+  sram_port #(
+    .WIDTH           (128),
+    .OUTPUT_REGISTER (OUTPUT_REGISTER)
+  ) u_port (
+    .clk              (clk),
+    .reset            (reset),
+    .test_mode        (test_mode),
+    .enable           (enable),
+    .write            (write),
+    .address          (address),
+    .write_data       (write_data),
+    .read_data        (read_data),
+    .macro_clk        (macro_clk),
+    .macro_enable     (macro_enable),
+    .macro_write      (macro_write),
+    .macro_address    (macro_address),
+    .macro_write_data (macro_write_data),
+    .macro_read_data  (macro_read_data)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (macro_read_data)
+  );
+
+endmodule

@@ -1,0 +1,35 @@
+# lf_engine, the filter-engine partition (four placed at the top)
+kind = "block"
+kit = "asap7"
+cells = 52000                      # ceiling: twice the estimate of 26,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of 2% per rail
+clock_slew_ps = 40
+
+[timing]
+max_slew_ns = 0.070
+max_delay_ns = 0.909
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 1.5
+
+[[goal]]
+figure = "bench_engine_cycles"     # worst-case superblock, all 4x4 transforms
+max = 3400
