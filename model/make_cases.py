@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py
+# Generates the bench's case folders from the model
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from av1_loop_filter import FilterConfig, Record  # noqa: E402
+import broom_lf_model as model  # noqa: E402
+
+DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+# -----------------------------------------------------------------------------
+# File writers
+# -----------------------------------------------------------------------------
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_pixel_in(path, beats):
+    write_lines(path, [start << 184 | number << 180 | size << 160 | data
+                       for start, number, size, data in beats], 47)
+
+
+def write_pixel_out(path, beats):
+    write_lines(path, [start << 164 | number << 160 | data for start, number, data in beats], 42)
+
+
+def write_mode_info(path, beats):
+    write_lines(path, beats, 16)
+
+
+def write_counts(path, numbers):
+    write_lines(path, numbers, 8)
+
+
+# -----------------------------------------------------------------------------
+# Pixel content
+# -----------------------------------------------------------------------------
+
+TEXTURES = {
+    "flat": (0, 1),
+    "mild": (3, 2),
+    "busy": (10, 6),
+    "rough": (40, 40),
+    "noise": (0, 300),
+}
+
+
+def fill_smooth(frame, rng, textures=("flat", "flat", "mild", "busy"), base=None):
+    """Gentle gradients with a texture per 16x16 region and steps between
+    regions and 4x4 blocks, so most masks pass and flat areas reach the
+    wide filters."""
+    for plane in frame.planes:
+        level = base if base is not None else rng.randint(250, 770)
+        slope_x = rng.uniform(-0.15, 0.15)
+        slope_y = rng.uniform(-0.15, 0.15)
+        for ry in range(0, len(plane), 16):
+            for rx in range(0, len(plane[0]), 16):
+                step, amplitude = TEXTURES[rng.choice(textures)]
+                region = level + rng.randint(-12, 12)
+                for by in range(ry, ry + 16, 4):
+                    for bx in range(rx, rx + 16, 4):
+                        offset = region + rng.randint(-step, step)
+                        for y in range(by, by + 4):
+                            row = plane[y]
+                            for x in range(bx, bx + 4):
+                                value = offset + slope_x * x + slope_y * y
+                                value += rng.randint(-amplitude, amplitude)
+                                row[x] = max(0, min(1023, int(value)))
+
+
+def fill_columns(frame, rng, bases):
+    """Superblock column c gets its own base level bases[c % len(bases)]."""
+    fill_smooth(frame, rng)
+    for plane_index, plane in enumerate(frame.planes):
+        width = 64 if plane_index == 0 else 32
+        for row in plane:
+            for x in range(len(row)):
+                shift = bases[(x // width) % len(bases)] - 512
+                row[x] = max(0, min(1023, row[x] + shift))
+
+
+# -----------------------------------------------------------------------------
+# Mode-info content
+# -----------------------------------------------------------------------------
+
+def all_4x4_records(rng):
+    """Worst case: 4x4 blocks and transforms, no skip."""
+    return [Record(ref_frame=rng.randint(0, 7), mode_type=rng.randint(0, 1)) for _ in range(256)]
+
+
+def _partition(rng, x, y, size, blocks):
+    if size == 8:
+        choice = rng.choice(("none", "horz", "vert", "split"))
+    else:
+        choice = rng.choice(("none", "horz", "vert", "split", "split", "horz4", "vert4"))
+    if choice == "none":
+        blocks.append((x, y, size, size))
+    elif choice == "horz":
+        blocks += [(x, y, size, size // 2), (x, y + size // 2, size, size // 2)]
+    elif choice == "vert":
+        blocks += [(x, y, size // 2, size), (x + size // 2, y, size // 2, size)]
+    elif choice == "horz4":
+        blocks += [(x, y + k * size // 4, size, size // 4) for k in range(4)]
+    elif choice == "vert4":
+        blocks += [(x + k * size // 4, y, size // 4, size) for k in range(4)]
+    elif size == 8:
+        blocks += [(x + dx, y + dy, 4, 4) for dy in (0, 4) for dx in (0, 4)]
+    else:
+        for dy in (0, size // 2):
+            for dx in (0, size // 2):
+                _partition(rng, x + dx, y + dy, size // 2, blocks)
+
+
+def _log2(value):
+    return value.bit_length() - 1
+
+
+def random_records(rng, skip_rate=0.3, segments=1):
+    """A random AV1-like partition of one superblock with its transforms."""
+    blocks = []
+    _partition(rng, 0, 0, 64, blocks)
+    grid = [None] * 256
+    for x, y, width, height in blocks:
+        ref_frame = rng.choice((0, 0, 1, 2, 3, 4, 5, 6, 7))
+        skip = int(rng.random() < skip_rate)
+        if skip and ref_frame > 0:
+            tx_width, tx_height = width, height
+        else:
+            tx_width = rng.choice([d for d in (4, 8, 16, 32, 64) if d <= width])
+            choices = [d for d in (4, 8, 16, 32, 64)
+                       if d <= height and max(d, tx_width) <= 4 * min(d, tx_width)]
+            tx_height = rng.choice(choices)
+        chroma_width = max(4, width // 2)
+        chroma_height = max(4, height // 2)
+        record = Record(tx_w=_log2(tx_width) - 2,
+                        tx_h=_log2(tx_height) - 2,
+                        uv_tx_w=_log2(min(32, chroma_width)) - 2,
+                        uv_tx_h=_log2(min(32, chroma_height)) - 2,
+                        block_w=_log2(width) - 2,
+                        block_h=_log2(height) - 2,
+                        skip=skip,
+                        ref_frame=ref_frame,
+                        mode_type=rng.randint(0, 1) if ref_frame else 0,
+                        segment_id=rng.randrange(segments))
+        for row in range(y // 4, (y + height) // 4):
+            for col in range(x // 4, (x + width) // 4):
+                grid[16 * row + col] = record
+    return grid
+
+
+def random_config(rng, number, width8, height8, **fields):
+    config = FilterConfig(number=number, width8=width8, height8=height8,
+                          levels=[rng.randint(8, 50) for _ in range(4)],
+                          sharpness=rng.randint(0, 7))
+    for name, value in fields.items():
+        setattr(config, name, value)
+    return config
+
+
+def frame_mode_info(frame, config, records_of, deltas_of=None):
+    """Packet then every superblock's header and records."""
+    beats = model.packet_beats(config)
+    beats += superblock_streams(frame, records_of, deltas_of)
+    return beats
+
+
+def superblock_streams(frame, records_of, deltas_of=None):
+    beats = []
+    for sy in range(frame.rows):
+        for sx in range(frame.columns):
+            delta = deltas_of(sx, sy) if deltas_of else (0, 0, 0, 0)
+            beats += model.superblock_mode_info(frame.number, sx, sy, records_of(sx, sy), delta)
+    return beats
+
+
+def new_frame(rng, number, width, height, **fill):
+    frame = model.Frame(number, width // 8, height // 8)
+    fill_smooth(frame, rng, **fill)
+    return frame
+
+
+# -----------------------------------------------------------------------------
+# Case assembly
+# -----------------------------------------------------------------------------
+
+def run_checked(frames, mode_info, outcomes, unfiltered_from=None):
+    results = model.run(frames, mode_info, unfiltered_from)
+    found = [result.outcome for result in results]
+    if found != outcomes:
+        raise AssertionError("pairing outcomes %s, expected %s" % (found, outcomes))
+    return results
+
+
+def all_out(results):
+    beats = []
+    for result in results:
+        beats += result.pixel_out()
+    return beats
+
+
+def all_in(frames):
+    beats = []
+    for frame in frames:
+        beats += model.pixel_in_beats(frame)
+    return beats
+
+
+def write_ordinary(folder, frames, mode_info, outcomes):
+    results = run_checked(frames, mode_info, outcomes)
+    pixel_in = all_in(frames)
+    pixel_out = all_out(results)
+    edge = [beat for result in results for stream in result.edge_streams() for beat in stream]
+    write_pixel_in(os.path.join(folder, "pixel_in.hex"), pixel_in)
+    write_mode_info(os.path.join(folder, "mode_info.hex"), mode_info)
+    write_pixel_out(os.path.join(folder, "pixel_out.hex"), pixel_out)
+    write_mode_info(os.path.join(folder, "edge.hex"), edge)
+    superblocks = sum(frame.superblocks for frame in frames)
+    counts = [len(pixel_in), len(mode_info), len(pixel_out), superblocks, len(frames)]
+    write_counts(os.path.join(folder, "counts.hex"), counts)
+    return counts
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_workload(folder):
+    rng = random.Random(1001)
+    frame = new_frame(rng, 0, 512, 320)
+    config = FilterConfig(number=0, width8=64, height8=40, levels=[40, 44, 36, 38], sharpness=0,
+                          delta_enabled=1, ref_deltas=[1, 0, -1, -1, 0, 1, 0, -1],
+                          mode_deltas=[0, 1])
+    mode_info = frame_mode_info(frame, config, lambda sx, sy: all_4x4_records(rng))
+    return write_ordinary(folder, [frame], mode_info, ["paired"])
+
+
+def case_narrow_rate(folder):
+    rng = random.Random(1002)
+    frame = new_frame(rng, 3, 128, 256)
+    config = FilterConfig(number=3, width8=16, height8=32, levels=[40, 44, 36, 38])
+    mode_info = frame_mode_info(frame, config, lambda sx, sy: all_4x4_records(rng))
+    return write_ordinary(folder, [frame], mode_info, ["paired"])
+
+
+def _random_frames(rng, sizes, first_number, **record_options):
+    frames = []
+    mode_info = []
+    for k, (width, height) in enumerate(sizes):
+        frame = new_frame(rng, first_number + k, width, height)
+        config = random_config(rng, frame.number, frame.width8, frame.height8)
+        mode_info += frame_mode_info(frame, config,
+                                     lambda sx, sy: random_records(rng, **record_options))
+        frames.append(frame)
+    return frames, mode_info
+
+
+def case_random_sizes(folder):
+    rng = random.Random(1003)
+    sizes = []
+    for _ in range(3):
+        width8 = rng.choice([w for w in range(9, 41) if w % 8])
+        height8 = rng.choice([h for h in range(9, 33) if h % 8])
+        sizes.append((8 * width8, 8 * height8))
+    frames, mode_info = _random_frames(rng, sizes, 6)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * 3)
+
+
+def case_narrow_then_wide(folder):
+    rng = random.Random(1004)
+    frames, mode_info = _random_frames(rng, [(64, 192), (320, 128), (192, 128)], 9)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * 3)
+
+
+def case_single_row(folder):
+    rng = random.Random(1005)
+    frames, mode_info = _random_frames(rng, [(448, 64), (200, 24)], 12)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * 2)
+
+
+def case_random_modes(folder):
+    rng = random.Random(1006)
+    frames = []
+    mode_info = []
+    for k in range(2):
+        frame = new_frame(rng, 2 + k, 192, 192,
+                          textures=("flat", "mild", "busy", "rough", "noise"))
+        config = random_config(rng, frame.number, 24, 24, delta_enabled=1,
+                               ref_deltas=[rng.randint(-8, 8) for _ in range(8)],
+                               mode_deltas=[rng.randint(-8, 8) for _ in range(2)],
+                               segmentation_enabled=1,
+                               segment_features=[[(rng.randint(0, 1), rng.randint(-12, 12))
+                                                  for _ in range(4)] for _ in range(8)])
+        mode_info += frame_mode_info(frame, config,
+                                     lambda sx, sy: random_records(rng, skip_rate=0.4, segments=8))
+        frames.append(frame)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * 2)
+
+
+def case_levels(folder):
+    rng = random.Random(1007)
+    frames = []
+    mode_info = []
+
+    def delta_random(sx, sy):
+        return tuple(rng.randint(-63, 63) for _ in range(4))
+
+    def features(limit):
+        return [[(1, rng.choice((-63, -limit, limit, 63))) for _ in range(4)] for _ in range(8)]
+
+    variants = [
+        dict(levels=[30, 20, 25, 35], delta_lf_present=1, delta_lf_multi=0),
+        dict(levels=[30, 20, 25, 35], delta_lf_present=1, delta_lf_multi=1),
+        dict(levels=[60, 2, 40, 10], segmentation_enabled=1, segment_features=features(10)),
+        dict(levels=[63, 0, 63, 1], delta_enabled=1, ref_deltas=[-4, 63, -63, 10, -10, 1, -1, 0],
+             mode_deltas=[-63, 63], segmentation_enabled=1, segment_features=features(5)),
+        dict(levels=[0, 0, 63, 20], delta_lf_present=1, delta_lf_multi=1, delta_enabled=1,
+             ref_deltas=[8, -8, 4, -4, 2, -2, 1, -1], mode_deltas=[3, -3]),
+        dict(levels=[1, 63, 0, 63], sharpness=7, delta_lf_present=1, delta_lf_multi=0,
+             delta_enabled=1, ref_deltas=[-1, -2, -3, -4, -5, -6, -7, -8], mode_deltas=[-1, 1]),
+    ]
+    for k, fields in enumerate(variants):
+        frame = new_frame(rng, k, 128, 128)
+        fields.setdefault("sharpness", rng.randint(0, 6))
+        config = FilterConfig(number=k, width8=16, height8=16, **fields)
+        mode_info += frame_mode_info(frame, config,
+                                     lambda sx, sy: random_records(rng, segments=8),
+                                     delta_random)
+        frames.append(frame)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * len(variants))
+
+
+def case_backpressure(folder):
+    rng = random.Random(1008)
+    frames, mode_info = _random_frames(rng, [(192, 128), (128, 128)], 0)
+
+    # Ignored beats between packets, headers and records
+    mixed = []
+    for beat in mode_info:
+        kind = beat >> 62
+        if kind != model.KIND_PACKET and rng.random() < 0.02:
+            mixed.append(rng.getrandbits(62))
+        mixed.append(beat)
+    return write_ordinary(folder, frames, mixed, ["paired"] * 2)
+
+
+def case_rewrite(folder):
+    rng = random.Random(1009)
+    frames = []
+    mode_info = []
+    for k, bases in enumerate(([200, 520, 840], [860, 180, 500])):
+        frame = model.Frame(4 + k, 24, 16)
+        fill_columns(frame, rng, bases)
+        config = random_config(rng, frame.number, 24, 16)
+        mode_info += frame_mode_info(frame, config, lambda sx, sy: random_records(rng, skip_rate=0.1))
+        frames.append(frame)
+    return write_ordinary(folder, frames, mode_info, ["paired"] * 2)
+
+
+def case_unpaired(folder):
+    rng = random.Random(1010)
+    numbers_sizes = [(14, 64, 64), (15, 128, 64), (0, 64, 64), (1, 128, 64), (2, 64, 64), (4, 64, 64)]
+    frames = {number: new_frame(rng, number, w, h) for number, w, h in numbers_sizes}
+
+    def config_for(number, width8=None, height8=None):
+        frame = frames.get(number)
+        return random_config(rng, number, width8 or frame.width8, height8 or frame.height8)
+
+    def records(sx, sy):
+        return random_records(rng)
+
+    def orphan_superblock(number, sx, sy):
+        return model.superblock_mode_info(number, sx, sy, records(sx, sy))
+
+    beats = []
+
+    # Frame 14: orphan records and an orphan header ahead of P(15)
+    beats += model.record_beats(records(0, 0))[:3]
+    beats += orphan_superblock(14, 0, 0)
+    beats += [rng.getrandbits(62) for _ in range(2)]
+
+    # Frame 15: paired, after a header of another frame and one at a wrong position
+    beats += model.packet_beats(config_for(15))
+    beats += orphan_superblock(9, 0, 0)
+    beats += orphan_superblock(15, 1, 3)
+    beats += superblock_streams(frames[15], records)
+
+    # Frame 0: stale P(9) with records, then P(0) of another size
+    beats += model.packet_beats(config_for(9, 8, 8))
+    beats += orphan_superblock(9, 0, 0)
+    beats += model.packet_beats(config_for(0, 16, 8))
+    beats += orphan_superblock(0, 0, 0)
+
+    # Frame 1: paired
+    beats += frame_mode_info(frames[1], config_for(1), records)
+
+    # Frame 2 has no packet, P(4) waits for frame 4
+    beats += frame_mode_info(frames[4], config_for(4), records)
+
+    order = [frames[number] for number, _, _ in numbers_sizes]
+    outcomes = ["ahead", "paired", "size_differs", "paired", "ahead", "paired"]
+    return write_ordinary(folder, order, beats, outcomes)
+
+
+def case_core_reset(folder):
+    rng = random.Random(1011)
+    first = 5
+    frames = [new_frame(rng, first + k, 128, 128) for k in range(3)]
+    configs = [random_config(rng, frame.number, 16, 16) for frame in frames]
+    streams = [superblock_streams(frame, lambda sx, sy: random_records(rng)) for frame in frames]
+
+    # Phase 1: frame F complete, P(F+1) and 12 beats of F+1's mode info
+    phase1_in = all_in(frames[:2])
+    phase1_mi = model.packet_beats(configs[0]) + streams[0]
+    phase1_mi += model.packet_beats(configs[1]) + streams[1][:12]
+    phase1_results = run_checked(frames[:1], phase1_mi, ["paired"])
+    phase1_out = all_out(phase1_results)
+    reset_after_in = frames[0].superblocks * model.SUPERBLOCK_BEATS + 16
+
+    # Phase 2: F+1 again without its packet, then F+2
+    phase2_in = all_in(frames[1:])
+    phase2_mi = streams[1][12:] + model.packet_beats(configs[2]) + streams[2]
+    phase2_results = run_checked(frames[1:], phase2_mi, ["ahead", "paired"])
+    phase2_out = all_out(phase2_results)
+
+    write_pixel_in(os.path.join(folder, "phase1_pixel_in.hex"), phase1_in)
+    write_mode_info(os.path.join(folder, "phase1_mode_info.hex"), phase1_mi)
+    write_pixel_out(os.path.join(folder, "phase1_pixel_out.hex"), phase1_out)
+    write_pixel_in(os.path.join(folder, "phase2_pixel_in.hex"), phase2_in)
+    write_mode_info(os.path.join(folder, "phase2_mode_info.hex"), phase2_mi)
+    write_pixel_out(os.path.join(folder, "phase2_pixel_out.hex"), phase2_out)
+    counts = [len(phase1_in), len(phase1_mi), len(phase1_out),
+              len(phase2_in), len(phase2_mi), len(phase2_out), reset_after_in]
+    write_counts(os.path.join(folder, "counts.hex"), counts)
+    return counts
+
+
+def case_entropy_reset(folder):
+    rng = random.Random(1012)
+    frames = [new_frame(rng, 8, 192, 128), new_frame(rng, 9, 128, 128), new_frame(rng, 10, 128, 128)]
+    configs = [random_config(rng, frame.number, frame.width8, frame.height8) for frame in frames]
+    mode_info = [frame_mode_info(frame, config, lambda sx, sy: random_records(rng))
+                 for frame, config in zip(frames, configs)]
+    phase1_mi = mode_info[0]
+    phase2_mi = mode_info[1] + mode_info[2]
+    superblocks = frames[0].superblocks
+    reset_after_in = 2 * model.SUPERBLOCK_BEATS
+
+    pixel_in = all_in(frames)
+    later = run_checked(frames[1:], phase2_mi, ["paired", "paired"])
+    pixel_out = all_out(later)
+    first_beats = 0
+    for cut in range(superblocks + 1):
+        variant = run_checked(frames[:1], phase1_mi, ["paired"], {0: cut})
+        beats = all_out(variant)
+        first_beats = len(beats)
+        write_pixel_out(os.path.join(folder, "pixel_out_k%d.hex" % cut), beats)
+
+    write_pixel_in(os.path.join(folder, "pixel_in.hex"), pixel_in)
+    write_mode_info(os.path.join(folder, "phase1_mode_info.hex"), phase1_mi)
+    write_mode_info(os.path.join(folder, "phase2_mode_info.hex"), phase2_mi)
+    write_pixel_out(os.path.join(folder, "pixel_out.hex"), pixel_out)
+    counts = [len(pixel_in), len(phase1_mi), len(phase2_mi), len(pixel_out),
+              superblocks, first_beats, reset_after_in]
+    write_counts(os.path.join(folder, "counts.hex"), counts)
+    return counts
+
+
+CASES = {
+    "workload": case_workload,
+    "random_sizes": case_random_sizes,
+    "narrow_then_wide": case_narrow_then_wide,
+    "single_row": case_single_row,
+    "levels": case_levels,
+    "core_reset": case_core_reset,
+    "entropy_reset": case_entropy_reset,
+    "backpressure": case_backpressure,
+    "rewrite": case_rewrite,
+    "narrow_rate": case_narrow_rate,
+    "unpaired": case_unpaired,
+    "random_modes": case_random_modes,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench's case folders.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", default=DEFAULT_OUTPUT, help="folder holding the case folders")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error("unknown case %s" % name)
+        folder = os.path.join(arguments.output, name)
+        os.makedirs(folder, exist_ok=True)
+        for entry in os.listdir(folder):
+            if entry.endswith(".hex"):
+                os.remove(os.path.join(folder, entry))
+        counts = CASES[name](folder)
+        print("%-18s %s" % (name, " ".join(str(n) for n in counts)))
+
+
+if __name__ == "__main__":
+    main()
