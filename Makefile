@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR  := flow
+
+# build/ is a link on the work machines and absent in CI
+BUILD := build
+$(shell [ -L $(BUILD) ] && mkdir -p "$$(readlink $(BUILD))"; [ -e $(BUILD) ] || mkdir $(BUILD))
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+LEVELS := lf_engine broom_lf
+
+RTL_COMMON           := rtl/broom_lf_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+RTL_lf_engine        := $(RTL_COMMON) $(sort $(wildcard rtl/engine/*.sv)) rtl/lf_engine.sv
+RTL_broom_lf         := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) $(wildcard rtl/engine/*_pkg.sv) rtl/lf_engine.sv rtl/broom_lf.sv
+
+SDC_lf_engine        := flow/constraints/lf_engine.sdc
+SDC_broom_lf         := flow/constraints/broom_lf.sdc
+SDC_SHARED           := flow/constraints/grade.tcl
+
+MACROS_lf_engine     := fakeram_256x128
+MACROS_broom_lf      := fakeram7_256x256 fakeram7_256x32 fakeram_256x64
+
+# The top reads the placed partition as a block: its LEF, and Liberty
+# written for each corner, which load.tcl picks by name.
+BLACKBOXES_broom_lf  := lf_engine
+ABSTRACT             := $(BUILD)/lf_engine/lf_engine.lef $(BUILD)/lf_engine/lf_engine_SS.lib $(BUILD)/lf_engine/lf_engine_FF.lib
+BLOCK_LEFS_broom_lf  := $(BUILD)/lf_engine/lf_engine.lef
+BLOCK_LIBS_broom_lf  := $(BUILD)/lf_engine/lf_engine_%s.lib
+
+level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCK_DIR=flow/$(1) \
+    MACROS='$(MACROS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(BLOCK_LIBS_$(1))' \
+    NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILE=$(SDC_$(1))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds one hash of a stage's input files and settings. It is
+# rewritten only when that hash changes, so a stage reruns on new content,
+# never on a new date. Each stamp also hashes the stamp of the stage before,
+# and the products of earlier stages are only ordered ahead.
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,LEVEL,STAGE,FILES,WORDS)
+define stamp
+$(BUILD)/$(1)/stamps/$(2): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# $(call run,LEVEL,STEP,COMMAND)
+run = mkdir -p $(BUILD)/$(1)/logs && \
+    /usr/bin/time -f '$(1) $(2): %e s, %M KB' $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; tail -1 $(BUILD)/$(1)/logs/$(2).log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synthesis
+$(eval $(call stamp,$(1),1_synth,$(RTL_$(1)) $(SDC_$(1)) $(SDC_SHARED) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(BLACKBOXES_$(1))))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
+	@$$(call run,$(1),1_synth,env $$(call level_env,$(1)) $$(synth_env) \
+	    BLACKBOXES='$(BLACKBOXES_$(1))' RTL_FILES='$(RTL_$(1))' $(SYNTH))
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+.PHONY: $(1)-synth
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Stage, script and the stage it starts from
+STAGES := 2_1_floorplan:floorplan: \
+          2_2_taps:taps:2_1_floorplan \
+          2_3_pdn:pdn:2_2_taps \
+          2_floorplan:scan_swap:2_3_pdn \
+          3_1_global:global_place:2_floorplan \
+          3_2_scan:scan_stitch:3_1_global \
+          3_place:detail_place:3_2_scan
+
+LAYOUT_SHARED = flow/load.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) tools/tools.mk
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,FROM)
+define layout_stage
+$(eval $(call stamp,$(1),$(2),flow/$(3).tcl $(call LAYOUT_SHARED,$(1)) \
+    $(if $(4),$(BUILD)/$(1)/stamps/$(4),$(BUILD)/$(1)/stamps/1_synth $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/stamps/abstract)),$(LAYOUT_VERSION)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(if $(4),$(BUILD)/$(1)/$(4).odb,$(BUILD)/$(1)/1_synth.v $(if $(BLOCK_LEFS_$(1)),$(ABSTRACT)))
+	@$$(call run,$(1),$(2),env $$(call level_env,$(1)) $(if $(4),START_DB=$(BUILD)/$(1)/$(4).odb) \
+	    $(LAYOUT) flow/$(3).tcl)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
+
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
+.PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place)
+
+synth:     $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place:     $(foreach level,$(LEVELS),$(level)-place)
+.PHONY: synth floorplan place
+
+# ----------------------------------------------------------------------------
+# Partition abstract
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,lf_engine,abstract,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/3_place,$(LAYOUT_VERSION)))
+
+$(ABSTRACT) &: $(BUILD)/lf_engine/stamps/abstract | $(BUILD)/lf_engine/3_place.odb
+	@$(call run,lf_engine,abstract_SS,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/3_place.odb \
+	    CORNER=SS $(LAYOUT) flow/abstract.tcl)
+	@$(call run,lf_engine,abstract_FF,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/3_place.odb \
+	    CORNER=FF $(LAYOUT) flow/abstract.tcl)
+
+lf_engine-abstract: $(ABSTRACT)
+.PHONY: lf_engine-abstract
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+# Holds the placed design to the floorplan and scan targets
+define checks
+check-$(1): | $(BUILD)/$(1)/3_place.odb
+	@$$(call run,$(1),check_floorplan,env $$(call level_env,$(1)) START_DB=$(BUILD)/$(1)/3_place.odb \
+	    $(LAYOUT) flow/check_floorplan.tcl)
+	@grep -h '^Check' $(BUILD)/$(1)/logs/check_floorplan.log
+
+picture-$(1): | $(BUILD)/$(1)/3_place.odb
+	@$$(call run,$(1),picture,env MACROS='$(MACROS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
+	    IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=$(BUILD)/$(1)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit flow/image.tcl)
+
+.PHONY: check-$(1) picture-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call checks,$(level))))
+
+check-floorplan: $(foreach level,$(LEVELS),check-$(level))
+.PHONY: check-floorplan
+
+clean-%:
+	rm -rf $(BUILD)/$*

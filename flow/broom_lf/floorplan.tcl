@@ -1,0 +1,181 @@
+# ============================================================================
+# floorplan.tcl
+# Top outline, partitions, line buffer and pins
+# ============================================================================
+
+set db        [ord::get_db]
+set block_db  [ord::get_db_block]
+
+proc width_of  {master} { ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth] }
+proc height_of {master} { ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight] }
+
+# Instances of a master in the order of the last index in their names
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        lappend found [list [$inst getName] [lindex [regexp -all -inline {\d+} [$inst getName]] end]]
+    }
+    lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}
+}
+
+proc place {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    puts [format "Macro: %-44s %-4s at %.3f %.3f" $name $orientation $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Four partitions in a row set the width: a channel between each two and
+# beside the outer ones.
+set partition_w [width_of $partition_master]
+set partition_h [height_of $partition_master]
+set core_w [expr {4 * $partition_w + 5 * $partition_channel}]
+set core_w [expr {ceil($core_w / 0.054) * 0.054}]
+set core_h [expr {floor(($die_height - 2 * $core_margin) / 0.27) * 0.27}]
+set die_w  [expr {$core_w + 2 * $core_margin}]
+set die_h  [expr {$core_h + 2 * $core_margin}]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $core_h]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_top    [expr {$core_margin + $core_h}]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# u_engine0 to u_engine3 from west to east along the north edge, all R0,
+# so each east strip pin meets its neighbour's west pin at the same height
+set partitions [instances_of $partition_master]
+if {[llength $partitions] != 4} { error "floorplan: expected 4 $partition_master, found [llength $partitions]" }
+set partition_y [expr {$core_top - $partition_h - 0.048}]
+set partition_y [expr {$core_bottom + floor(($partition_y - $core_bottom) / 0.27) * 0.27}]
+set index 0
+foreach name $partitions {
+    place $name [expr {$core_left + $partition_channel + $index * ($partition_w + $partition_channel)}] $partition_y R0
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Line buffer
+# ----------------------------------------------------------------------------
+
+# Thirteen banks in facing pairs along the south edge, centred. Bank 12
+# stands alone at the east end, with its own channel west of it.
+set line_w [width_of $line_master]
+set line_banks [instances_of $line_master]
+set pairs [expr {[llength $line_banks] / 2}]
+set single [expr {[llength $line_banks] % 2}]
+set row_w [expr {[llength $line_banks] * $line_w + ($pairs + $single) * $pin_channel + ($pairs - 1 + $single) * $macro_back_gap}]
+set x [expr {$core_left + ($core_w - $row_w) / 2}]
+set line_y $core_bottom
+foreach {first second} $line_banks {
+    if {$second eq ""} {
+        set x [expr {$x + $pin_channel - $macro_back_gap}]
+        place $first $x $line_y R0
+        break
+    }
+    place $first $x $line_y MY
+    place $second [expr {$x + $line_w + $pin_channel}] $line_y R0
+    set x [expr {$x + 2 * $line_w + $pin_channel + $macro_back_gap}]
+}
+puts [format "Line buffer: %.1f um wide, centred" $row_w]
+
+# ----------------------------------------------------------------------------
+# Mode-info and context macros
+# ----------------------------------------------------------------------------
+
+# One facing pair of each at the west end, beside the edge-mask generator
+set x [expr {$core_left + $macro_edge_gap}]
+foreach master $west_masters {
+    set width [width_of $master]
+    lassign [instances_of $master] first second
+    place $first $x $core_bottom MY
+    place $second [expr {$x + $width + $pin_channel}] $core_bottom R0
+    set x [expr {$x + 2 * $width + $pin_channel + $macro_back_gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+foreach inst [$block_db getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set halo [expr {[[$inst getMaster] getName] eq $partition_master ? $partition_halo : $macro_halo}]
+    set bbox [$inst getBBox]
+    create_blockage -region [list \
+        [expr {max([ord::dbu_to_microns [$bbox xMin]] - $halo, $core_left)}] \
+        [expr {max([ord::dbu_to_microns [$bbox yMin]] - $halo, $core_bottom)}] \
+        [expr {min([ord::dbu_to_microns [$bbox xMax]] + $halo, $core_left + $core_w)}] \
+        [expr {min([ord::dbu_to_microns [$bbox yMax]] + $halo, $core_top)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {patterns} {
+    set names {}
+    set ports [lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {$term getName}]]
+    foreach pattern $patterns {
+        foreach port $ports {
+            if {[string match $pattern $port] && $port ni $names} { lappend names $port }
+        }
+    }
+    return $names
+}
+
+proc scan_pins {first count} {
+    set names {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $names
+}
+
+suppress_message PPL 70
+
+# Spine pins in the logic band between the macro row and the partitions,
+# pixels in and mode info on the west, pixels out on the east
+set band_bottom [expr {$core_bottom + [height_of $line_master] + $macro_halo}]
+set band_top    [expr {$partition_y - $partition_halo}]
+proc side_pins {ports x} {
+    global band_bottom band_top pin_side_pitch pin_layer_side
+    set span [expr {([llength $ports] - 1) * $pin_side_pitch}]
+    set y0 [expr {($band_bottom + $band_top - $span) / 2}]
+    if {$y0 < $band_bottom} { error "floorplan: [llength $ports] pins don't fit the logic band" }
+    set index 0
+    foreach port $ports {
+        place_pin -pin_name $port -layer $pin_layer_side -location [list $x [expr {$y0 + $index * $pin_side_pitch}]] -force_to_die_boundary
+        incr index
+    }
+}
+side_pins [port_names {pixel_in_* mode_info_*}] 0
+side_pins [port_names {pixel_out_*}] $die_w
+
+# South edge: each partition's chains under it, the top's own chains
+# between, entropy pins west by the mode-info path, core_clk in the middle
+set south [concat [port_names {entropy_clk entropy_rst_n}] [scan_pins 108 4] \
+    [scan_pins 0 24] [scan_pins 96 6] [scan_pins 24 24] \
+    [scan_pins 48 24] [scan_pins 102 6] [scan_pins 72 24] \
+    [port_names {core_rst_n scan_enable test_mode}]]
+set south [linsert $south [expr {[llength $south] / 2}] core_clk]
+set span_x0 [expr {$core_left + $pin_corner_keep}]
+set pitch   [expr {($core_w - 2 * $pin_corner_keep) / ([llength $south] - 1)}]
+set index 0
+foreach port $south {
+    place_pin -pin_name $port -layer $pin_layer_south -location [list [expr {$span_x0 + $index * $pitch}] 0] -force_to_die_boundary
+    incr index
+}
+puts [format "Pins: %d on the south edge, %.3f um apart" [llength $south] $pitch]

@@ -1,0 +1,10 @@
+# ============================================================================
+# global_place.tcl
+# First global placement, ahead of scan stitching
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+global_placement -density $place_density -timing_driven -routability_driven
+
+write_db $results/3_1_global.odb

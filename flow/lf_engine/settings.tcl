@@ -1,0 +1,84 @@
+# ============================================================================
+# settings.tcl
+# Partition settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization       0.56      ;# cells, taps and macros over the core
+set aspect_ratio      1.5       ;# core width over height
+set core_margin       1.08      ;# die edge to core, 20 sites or 4 rows
+set macro_master      fakeram_256x128
+set macro_halo        1.0       ;# keep-out around every macro
+set macro_edge_gap    4.0       ;# west and east edges to the outer macros
+set macro_back_gap    4.0       ;# between the backs of two pairs
+set pin_channel_least 8.0       ;# narrowest pin channel inside a pair
+set pin_channel_density 60      ;# percent of a pin channel for cells
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers_south  {M5 M3}   ;# taken in turn along the edge
+set pin_layer_side    M4
+set pin_corner_keep   5.0       ;# no pin this close to a corner
+set pin_side_pitch    0.240     ;# strip pins, five M4 tracks
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer M6
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25        ;# sign-off allows 30 um to a tap
+set row_min_width     6.0       ;# drops the rows of the gaps between pairs
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_pin_layer   M6
+set strap_pitch_m5    5.4
+set strap_pitch_m6    5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# clock port, first scan port bit, chain count
+set scan_chains {
+    {core_clk 0 24}
+}
+set scan_chain_limit  600
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.62
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+
+# Sized at 56% from the netlist, so repair at placement may add some points
+set utilization_window {0.53 0.63}
+set clock_pin_offset  5.0       ;# core_clk from the middle of the south edge
+set paired_masters    {fakeram_256x128}
+set pin_sides {
+    strip_west_*  W
+    strip_east_*  E
+    *             S
+}
+set pin_partners {
+    strip_west_in_*  strip_east_out_*
+    strip_west_out_* strip_east_in_*
+}

@@ -1,0 +1,72 @@
+# ============================================================================
+# load.tcl
+# Kit views, corner libraries and wire values
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set results  $::env(RESULTS_DIR)
+set design   $::env(DESIGN)
+set block    $::env(BLOCK_DIR)
+
+# ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+
+# SS at 0.63 V and 100 C by default, FF for the fast views. Only the
+# dates in the kit's file names differ between groups.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
+foreach view $::env(BLOCK_LIBS) {
+    read_liberty [format $view $corner]
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+# A stage that starts from a database has them already
+if {[info exists ::env(START_DB)]} {
+    read_db $::env(START_DB)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach tag {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $::env(MACROS) {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach view $::env(BLOCK_LEFS) {
+        read_lef $view
+    }
+    read_verilog $::env(NETLIST)
+    link_design $design
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and wires
+# ----------------------------------------------------------------------------
+
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $block/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Cells barred from repair
+# ----------------------------------------------------------------------------
+
+# No flop, latch or clock gate is added by repair, and the fractional
+# drives stay out for pin access.
+set_dont_use {
+    DFF* SDF* ICG* DHL* DLL*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
