@@ -36,12 +36,20 @@ module sram_port #(
     end
   end
 
+  // Address and data are stored inverted. The kit's flops have only QN, so
+  // the macro pins then take QN directly, without an inverter for each bit.
+  logic [7:0]       address_n;
+  logic [WIDTH-1:0] write_data_n;
+
   always_ff @(posedge clk) begin
     if (enable) begin
-      macro_address    <= address;
-      macro_write_data <= write_data;
+      address_n    <= ~address;
+      write_data_n <= ~write_data;
     end
   end
+
+  assign macro_address    = ~address_n;
+  assign macro_write_data = ~write_data_n;
 
   // Macro clock gate
   // The gate stays open during reset so that every register behind it sees the reset.
