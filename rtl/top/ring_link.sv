@@ -1,0 +1,55 @@
+// ============================================================================
+// ring_link.sv
+// One direction of the strip ring's closing link
+// ============================================================================
+
+module ring_link #(
+  parameter int WIDTH = 80
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  // sending partition, at the near end
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_valid,
+  output logic             in_ready,
+
+  // receiving partition, at the far end
+  output logic [WIDTH-1:0] out_data,
+  output logic             out_valid,
+  input  logic             out_ready
+);
+
+  // Strips travel as units, so the link is two plain register stages each
+  // way and holds no buffer.
+  logic [1:0]       valid_stage;
+  logic [1:0]       ready_stage;
+  logic [WIDTH-1:0] near_data;
+  logic [WIDTH-1:0] far_data_inverted;
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_stage <= '0;
+      ready_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[0], in_valid};
+      ready_stage <= {ready_stage[0], out_ready};
+    end
+  end
+
+  // Data. The near stage loads every cycle, because its enable would come
+  // straight from the partition's pin. The far stage is held inverted to save
+  // the kit's output inverters.
+  always_ff @(posedge clk) begin
+    near_data <= in_data;
+    if (valid_stage[0]) begin
+      far_data_inverted <= ~near_data;
+    end
+  end
+
+  assign out_valid = valid_stage[1];
+  assign out_data  = ~far_data_inverted;
+  assign in_ready  = ready_stage[1] && !reset;
+
+endmodule
