@@ -1,0 +1,112 @@
+// ============================================================================
+// lf_fifo.sv
+// Flop FIFO with a registered head and early-stop room
+// ============================================================================
+
+module lf_fifo #(
+  parameter int WIDTH        = 8,
+  parameter int ADDRESS_BITS = 3,
+  parameter int DEPTH        = 1 << ADDRESS_BITS,
+  parameter int STOP         = 6
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_mode,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head,
+  output logic                  not_empty,
+  output logic [ADDRESS_BITS:0] count,
+  output logic                  room
+);
+
+  // The oldest entry sits in the head register, so readers see a flop; the others wait
+  // in DEPTH-1 slots behind it.
+  localparam int SLOTS = (DEPTH > 1) ? DEPTH - 1 : 1;
+
+  logic [ADDRESS_BITS:0] count_next;
+  logic                  to_head;
+  logic                  to_slot;
+  logic                  from_slot;
+
+  assign count_next = count + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, pop};
+  assign to_head    = push && ((count == '0) || ((count == 1) && pop));
+  assign to_slot    = push && !to_head;
+  assign from_slot  = pop && (count > 1);
+
+  // Count and room
+  // room is registered and counts STOP free entries, so a sender that reacts to it a few
+  // cycles late still finds space.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      room  <= 1'b0;
+    end else begin
+      count <= count_next;
+      room  <= (DEPTH - int'(count_next)) >= STOP;
+    end
+  end
+
+  // Slots
+  logic [SLOTS-1:0][WIDTH-1:0] slots;
+  logic [ADDRESS_BITS-1:0]     read_pointer;
+  logic [ADDRESS_BITS-1:0]     write_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+    end else begin
+      if (to_slot) begin
+        write_pointer <= (write_pointer == ADDRESS_BITS'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (from_slot) begin
+        read_pointer <= (read_pointer == ADDRESS_BITS'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // One clock gate a slot in place of a hold multiplexer a bit
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= push_data;
+    end
+
+    assign slots[k] = slot;
+  end
+
+  // Head
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (to_head || from_slot || reset),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= to_head ? push_data : slots[read_pointer];
+  end
+
+  // No push into a full FIFO
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!push || pop || (int'(count) < DEPTH));
+    end
+  end
+
+  assign not_empty = count != '0;
+
+endmodule
