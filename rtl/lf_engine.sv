@@ -65,14 +65,15 @@ module lf_engine
   // Reset and input port registers
   // ==========================================================================
 
-  // A second copy of the reset register gates the ready outputs alone, away from the
-  // fan-out of the synchronous resets; synthesis must keep both copies.
-  logic reset;
-  logic ready_reset;
+  // Each ready output has its own copy of the reset register, held as an enable, away
+  // from the fan-out of the synchronous resets. An output is then one gate from two
+  // flops. Synthesis must keep the copies.
+  logic       reset;
+  logic [3:0] ready_enable;
 
   always_ff @(posedge core_clk) begin
-    reset       <= !core_rst_n;
-    ready_reset <= !core_rst_n;
+    reset        <= !core_rst_n;
+    ready_enable <= {4{core_rst_n}};
   end
 
   logic [159:0] pixel_in_q;
@@ -126,50 +127,37 @@ module lf_engine
   end
 
   // ==========================================================================
-  // Input FIFOs; ready stops with room for the beats already under way
+  // Ready outputs
   // ==========================================================================
 
-  logic [159:0] pixel_head;
-  logic         pixel_not_empty;
-  logic         pixel_pop;
-  logic         pixel_room;
-  logic [63:0]  edge_head;
-  logic         edge_not_empty;
-  logic         edge_pop;
-  logic         edge_room;
-  logic [79:0]  west_head;
-  logic         west_not_empty;
-  logic         west_pop;
-  logic         west_room;
-  logic [79:0]  east_head;
-  logic         east_not_empty;
-  logic         east_pop;
-  logic         east_room;
+  // Every input is a unit link: ready is high only while a whole unit can be taken at
+  // full rate, and falls with the unit's first beat.
+  logic pixel_ready_register;
+  logic edge_ready_register;
+  logic west_ready_register;
+  logic east_ready_register;
+  logic pixel_can_start;
+  logic west_can_start;
+  logic east_can_start;
 
-  lf_fifo #(.WIDTH(160), .ADDRESS_BITS(3), .DEPTH(6), .STOP(5)) u_pixel_fifo (
-    .clk(core_clk), .reset(reset), .test_mode(test_mode), .push(pixel_in_valid_q), .push_data(pixel_in_q), .pop(pixel_pop),
-    .head(pixel_head), .not_empty(pixel_not_empty), .count(), .room(pixel_room)
-  );
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      pixel_ready_register <= 1'b0;
+      edge_ready_register  <= 1'b0;
+      west_ready_register  <= 1'b0;
+      east_ready_register  <= 1'b0;
+    end else begin
+      pixel_ready_register <= pixel_can_start && !pixel_in_valid_q && !edge_in_valid_q;
+      edge_ready_register  <= pixel_can_start && !pixel_in_valid_q && !edge_in_valid_q;
+      west_ready_register  <= west_can_start && !west_in_valid_q;
+      east_ready_register  <= east_can_start && !east_in_valid_q;
+    end
+  end
 
-  lf_fifo #(.WIDTH(64), .ADDRESS_BITS(3), .DEPTH(5), .STOP(5)) u_edge_fifo (
-    .clk(core_clk), .reset(reset), .test_mode(test_mode), .push(edge_in_valid_q), .push_data(edge_in_q), .pop(edge_pop),
-    .head(edge_head), .not_empty(edge_not_empty), .count(), .room(edge_room)
-  );
-
-  lf_fifo #(.WIDTH(80), .ADDRESS_BITS(3), .DEPTH(6), .STOP(5)) u_west_fifo (
-    .clk(core_clk), .reset(reset), .test_mode(test_mode), .push(west_in_valid_q), .push_data(west_in_q), .pop(west_pop),
-    .head(west_head), .not_empty(west_not_empty), .count(), .room(west_room)
-  );
-
-  lf_fifo #(.WIDTH(80), .ADDRESS_BITS(3), .DEPTH(6), .STOP(5)) u_east_fifo (
-    .clk(core_clk), .reset(reset), .test_mode(test_mode), .push(east_in_valid_q), .push_data(east_in_q), .pop(east_pop),
-    .head(east_head), .not_empty(east_not_empty), .count(), .room(east_room)
-  );
-
-  assign pixel_in_ready      = pixel_room && !ready_reset;
-  assign edge_in_ready       = edge_room && !ready_reset;
-  assign strip_west_in_ready = west_room && !ready_reset;
-  assign strip_east_in_ready = east_room && !ready_reset;
+  assign pixel_in_ready      = pixel_ready_register && ready_enable[0];
+  assign edge_in_ready       = edge_ready_register && ready_enable[1];
+  assign strip_west_in_ready = west_ready_register && ready_enable[2];
+  assign strip_east_in_ready = east_ready_register && ready_enable[3];
 
   // ==========================================================================
   // Buffer sequence
@@ -194,6 +182,7 @@ module lf_engine
   logic                   shared_buffer;
 
   // Unit status
+  logic                   loader_idle;
   logic                   loader_header_valid;
   logic [HEADER_BITS-1:0] loader_header;
   logic                   loader_pixels_done;
@@ -203,6 +192,8 @@ module lf_engine
   logic                   vertical_done;
   logic                   horizontal_done;
   logic                   return_done;
+  logic                   return_idle;
+  logic                   west_idle;
   logic                   output_done;
   logic                   line_write_done;
 
@@ -243,15 +234,19 @@ module lf_engine
   assign drain_finish   = (buffer_state[drain_buffer] == BUFFER_DRAIN) && !drain_begin && output_done
                        && (drain_header[23] || line_write_done);
 
-  // The shared edge of a superblock is filtered as soon as its pixels are in, whatever the
-  // engine is doing, so that the ring never waits on this engine's own progress.
-  logic shared_pixels_in;
+  // The west strip is taken as soon as its superblock is loaded, whatever the engine is
+  // doing, and its shared edge filtered once it is parked, so that the ring never waits
+  // on this engine's own progress.
+  logic shared_loaded;
+  logic west_parked;
 
-  assign shared_pixels_in = (buffer_state[shared_buffer] == BUFFER_LOAD) ? loader_pixels_done
-                          : (buffer_state[shared_buffer] == BUFFER_READY)
-                            || (buffer_state[shared_buffer] == BUFFER_PROCESS);
-  assign shared_active    = header_valid[shared_buffer] && !shared_flag[shared_buffer]
-                         && !shared_header[24] && shared_pixels_in;
+  assign shared_loaded  = (buffer_state[shared_buffer] == BUFFER_LOAD) ? (loader_pixels_done && loader_edges_done)
+                        : (buffer_state[shared_buffer] == BUFFER_READY)
+                          || (buffer_state[shared_buffer] == BUFFER_PROCESS);
+  assign west_can_start = header_valid[shared_buffer] && !shared_flag[shared_buffer]
+                       && !shared_header[24] && shared_loaded && west_idle;
+  assign shared_active  = header_valid[shared_buffer] && !shared_flag[shared_buffer]
+                       && !shared_header[24] && west_parked;
   assign shared_finish    = header_valid[shared_buffer] && !shared_flag[shared_buffer]
                          && (shared_header[24] || shared_done);
   assign shared_start     = shared_finish || reset;
@@ -354,7 +349,7 @@ module lf_engine
 
   always_comb begin
     for (int i = 0; i < REQUESTERS; i++) begin
-      if ((i == REQUEST_SHARED) || (i == REQUEST_SHARED_READ)) begin
+      if ((i == REQUEST_SHARED) || (i == REQUEST_SHARED_READ) || (i == REQUEST_WEST_ARRIVE) || (i == REQUEST_RETURN_ARRIVE)) begin
         request_role[i] = ROLE_FREE;
       end else if ((i == REQUEST_LINE_IN) || (i == REQUEST_PIXEL) || (i == REQUEST_DEFERRED) || (i == REQUEST_EDGE)) begin
         request_role[i] = ROLE_LOAD;
@@ -375,7 +370,8 @@ module lf_engine
   end
 
   lf_banks #(
-    .REQUESTERS (REQUESTERS)
+    .REQUESTERS (REQUESTERS),
+    .URGENT     (REQUESTERS'((1 << REQUEST_WEST_ARRIVE) | (1 << REQUEST_RETURN_ARRIVE)))
   ) u_banks (
     .clk             (core_clk),
     .reset           (reset),
@@ -421,6 +417,8 @@ module lf_engine
     request_buffer[REQUEST_V_WRITE_LATE] = process_buffer;
     request_buffer[REQUEST_H_WRITE]  = process_buffer;
     request_buffer[REQUEST_RETURN]   = process_buffer;
+    request_buffer[REQUEST_RETURN_ARRIVE] = process_buffer;
+    request_buffer[REQUEST_WEST_ARRIVE]   = shared_buffer;
     request_buffer[REQUEST_SHARED]   = shared_buffer;
     request_buffer[REQUEST_SHARED_READ] = shared_buffer;
     request_buffer[REQUEST_LINE_IN]  = load_buffer;
@@ -443,6 +441,8 @@ module lf_engine
     request_write[REQUEST_EDGE]      = 1'b1;
     request_write[REQUEST_RETURN]    = return_write;
     request_write[REQUEST_SHARED]    = 1'b1;
+    request_write[REQUEST_WEST_ARRIVE]   = 1'b1;
+    request_write[REQUEST_RETURN_ARRIVE] = 1'b1;
   end
 
   // ==========================================================================
@@ -452,22 +452,22 @@ module lf_engine
   logic loading;
   assign loading = buffer_state[load_buffer] == BUFFER_LOAD;
 
+  assign pixel_can_start = loading && !load_begin && loader_idle;
+
   lf_loader u_loader (
     .clk               (core_clk),
     .reset             (reset),
     .test_mode         (test_mode),
     .start             (load_begin),
     .active            (loading),
-    .pixel_head        (pixel_head),
-    .pixel_not_empty   (pixel_not_empty),
-    .pixel_pop         (pixel_pop),
-    .edge_head         (edge_head),
-    .edge_not_empty    (edge_not_empty),
-    .edge_pop          (edge_pop),
+    .pixel_data        (pixel_in_q),
+    .pixel_valid       (pixel_in_valid_q),
+    .edge_data         (edge_in_q),
+    .edge_valid        (edge_in_valid_q),
     .pixel_request     (request[REQUEST_PIXEL]),
     .pixel_bank        (request_bank[REQUEST_PIXEL]),
     .pixel_address_out (request_address[REQUEST_PIXEL]),
-    .pixel_data        (request_data[REQUEST_PIXEL]),
+    .pixel_write_data  (request_data[REQUEST_PIXEL]),
     .pixel_grant       (grant[REQUEST_PIXEL]),
     .deferred_request  (request[REQUEST_DEFERRED]),
     .deferred_bank     (request_bank[REQUEST_DEFERRED]),
@@ -477,8 +477,9 @@ module lf_engine
     .edge_request      (request[REQUEST_EDGE]),
     .edge_bank         (request_bank[REQUEST_EDGE]),
     .edge_address_out  (request_address[REQUEST_EDGE]),
-    .edge_data         (request_data[REQUEST_EDGE]),
+    .edge_write_data   (request_data[REQUEST_EDGE]),
     .edge_grant        (grant[REQUEST_EDGE]),
+    .idle              (loader_idle),
     .header_valid      (loader_header_valid),
     .header            (loader_header),
     .pixels_done       (loader_pixels_done),
@@ -510,6 +511,51 @@ module lf_engine
   // Shared edge with the west neighbour
   // ==========================================================================
 
+  // West strip arrival: beat i parked in bank i mod 4 of the shared edge's buffer
+  logic [6:0]  west_beat;
+  logic [89:0] west_head;
+  logic        west_not_empty;
+
+  always_ff @(posedge core_clk) begin
+    if (shared_start) begin
+      west_beat <= '0;
+    end else if (west_in_valid_q) begin
+      west_beat <= west_beat + 1'b1;
+    end
+  end
+
+  lf_fifo #(
+    .WIDTH        (90),
+    .ADDRESS_BITS (2),
+    .DEPTH        (3),
+    .STOP         (1)
+  ) u_west_arrivals (
+    .clk       (core_clk),
+    .reset     (shared_start),
+    .test_mode (test_mode),
+    .push      (west_in_valid_q),
+    .push_data ({west_beat[1:0], strip_address(west_beat), west_in_q}),
+    .pop       (grant[REQUEST_WEST_ARRIVE]),
+    .head      (west_head),
+    .not_empty (west_not_empty),
+    .count     (),
+    .room      ()
+  );
+
+  assign request[REQUEST_WEST_ARRIVE]         = west_not_empty;
+  assign request_bank[REQUEST_WEST_ARRIVE]    = west_head[89:88];
+  assign request_address[REQUEST_WEST_ARRIVE] = west_head[87:80];
+  assign request_data[REQUEST_WEST_ARRIVE]    = {48'd0, west_head[79:0]};
+  assign west_idle   = west_beat == '0;
+  assign west_parked = (west_beat == 7'd96) && !west_not_empty;
+
+  // A strip comes only after ready, so never ahead of its superblock's load
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      assert (!west_in_valid_q || (header_valid[shared_buffer] && !shared_flag[shared_buffer] && shared_loaded));
+    end
+  end
+
   // The shared edge borrows the horizontal pass's filter in the cycles in which that pass
   // issues nothing. The pass never waits on the shared edge, so the edge always advances.
 
@@ -532,9 +578,6 @@ module lf_engine
     .start           (shared_start),
     .active          (shared_active),
     .sharpness       (shared_header[33:31]),
-    .strip_head      (west_head),
-    .strip_not_empty (west_not_empty),
-    .strip_pop       (west_pop),
     .return_data     (strip_west_out_data),
     .return_valid    (strip_west_out_valid),
     .return_ready_q  (west_out_ready_q),
@@ -704,14 +747,20 @@ module lf_engine
     .read_data       (read_data[REQUEST_SENDER])
   );
 
+  assign east_can_start = processing && !process_begin && !process_header[25] && return_idle;
+
   lf_return u_return (
     .clk             (core_clk),
     .reset           (reset),
+    .test_mode       (test_mode),
     .start           (process_begin),
-    .active          (processing && !process_header[25]),
-    .strip_head      (east_head),
-    .strip_not_empty (east_not_empty),
-    .strip_pop       (east_pop),
+    .strip_data      (east_in_q),
+    .strip_valid     (east_in_valid_q),
+    .arrive_request  (request[REQUEST_RETURN_ARRIVE]),
+    .arrive_bank     (request_bank[REQUEST_RETURN_ARRIVE]),
+    .arrive_address  (request_address[REQUEST_RETURN_ARRIVE]),
+    .arrive_data     (request_data[REQUEST_RETURN_ARRIVE]),
+    .arrive_grant    (grant[REQUEST_RETURN_ARRIVE]),
     .request         (request[REQUEST_RETURN]),
     .request_bank    (request_bank[REQUEST_RETURN]),
     .request_write   (return_write),
@@ -720,6 +769,7 @@ module lf_engine
     .grant           (grant[REQUEST_RETURN]),
     .read_valid      (read_valid[REQUEST_RETURN]),
     .read_data       (read_data[REQUEST_RETURN]),
+    .idle            (return_idle),
     .done            (return_done)
   );
 

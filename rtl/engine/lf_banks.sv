@@ -4,7 +4,8 @@
 // ============================================================================
 
 module lf_banks #(
-  parameter int REQUESTERS = 12
+  parameter int                    REQUESTERS = 12,
+  parameter logic [REQUESTERS-1:0] URGENT     = '0
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -29,32 +30,37 @@ module lf_banks #(
   logic [7:0][127:0] bank_write_data;
 
   // Fixed-priority arbitration per bank
-  // Requesters belong to a role: 0 processing, 1 loading, 2 draining, 3 free (the shared
-  // edge, whose buffer can have any of them). A role only asks for the buffer it owns, so
-  // its requesters compete per bank alone, and the free role takes what the owner leaves.
-  // Winners are one-hot vectors and the bank inputs an AND-OR of them, which keeps the
-  // select shallow.
+  // Urgent requesters (the strip arrivals) win first, whichever buffer they write. The
+  // others belong to a role: 0 processing, 1 loading, 2 draining, 3 free (the shared
+  // edge, whose buffer can have any of them). A role only asks for the buffer it owns,
+  // so its requesters compete per bank alone, and the free role takes what the owner
+  // leaves. Winners are one-hot vectors and the bank inputs an AND-OR of them, which
+  // keeps the select shallow.
   logic [2:0][3:0][REQUESTERS-1:0] role_asking;
   logic [2:0][3:0][REQUESTERS-1:0] role_winner;
   logic [7:0][REQUESTERS-1:0]      free_asking;
   logic [7:0][REQUESTERS-1:0]      free_winner;
+  logic [7:0][REQUESTERS-1:0]      urgent_asking;
+  logic [7:0][REQUESTERS-1:0]      urgent_winner;
   logic [7:0][REQUESTERS-1:0]      winner;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int b = 0; b < 4; b++) begin
         for (int i = 0; i < REQUESTERS; i++) begin
-          role_asking[r][b][i] = request[i] && (request_role[i] == 2'(r)) && (request_bank[i] == 2'(b));
+          role_asking[r][b][i] = request[i] && !URGENT[i] && (request_role[i] == 2'(r)) && (request_bank[i] == 2'(b));
         end
         role_winner[r][b] = role_asking[r][b] & ~(role_asking[r][b] - 1'b1);
       end
     end
     for (int m = 0; m < 8; m++) begin
       for (int i = 0; i < REQUESTERS; i++) begin
-        free_asking[m][i] = request[i] && (request_role[i] == 2'd3)
-                         && ({request_buffer[i], request_bank[i]} == 3'(m));
+        free_asking[m][i]   = request[i] && !URGENT[i] && (request_role[i] == 2'd3)
+                           && ({request_buffer[i], request_bank[i]} == 3'(m));
+        urgent_asking[m][i] = request[i] && URGENT[i] && ({request_buffer[i], request_bank[i]} == 3'(m));
       end
-      free_winner[m] = free_asking[m] & ~(free_asking[m] - 1'b1);
+      free_winner[m]   = free_asking[m] & ~(free_asking[m] - 1'b1);
+      urgent_winner[m] = urgent_asking[m] & ~(urgent_asking[m] - 1'b1);
       case (buffer_owner[m / 4])
         2'd0:    winner[m] = role_winner[0][m % 4];
         2'd1:    winner[m] = role_winner[1][m % 4];
@@ -63,6 +69,9 @@ module lf_banks #(
       endcase
       if (winner[m] == '0) begin
         winner[m] = free_winner[m];
+      end
+      if (urgent_winner[m] != '0) begin
+        winner[m] = urgent_winner[m];
       end
     end
   end
@@ -75,7 +84,10 @@ module lf_banks #(
   logic [7:0]             free_write;
   logic [7:0][7:0]        free_address;
   logic [7:0][127:0]      free_data;
+  logic [7:0][7:0]        urgent_address;
+  logic [7:0][127:0]      urgent_data;
   logic [7:0]             owner_wins;
+  logic [7:0]             urgent_wins;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -91,13 +103,17 @@ module lf_banks #(
       end
     end
     for (int m = 0; m < 8; m++) begin
-      free_write[m]   = 1'b0;
-      free_address[m] = '0;
-      free_data[m]    = '0;
+      free_write[m]     = 1'b0;
+      free_address[m]   = '0;
+      free_data[m]      = '0;
+      urgent_address[m] = '0;
+      urgent_data[m]    = '0;
       for (int i = 0; i < REQUESTERS; i++) begin
-        free_write[m]   = free_write[m] | (free_winner[m][i] & request_write[i]);
-        free_address[m] = free_address[m] | ({8{free_winner[m][i]}} & request_address[i]);
-        free_data[m]    = free_data[m] | ({128{free_winner[m][i]}} & request_data[i]);
+        free_write[m]     = free_write[m] | (free_winner[m][i] & request_write[i]);
+        free_address[m]   = free_address[m] | ({8{free_winner[m][i]}} & request_address[i]);
+        free_data[m]      = free_data[m] | ({128{free_winner[m][i]}} & request_data[i]);
+        urgent_address[m] = urgent_address[m] | ({8{urgent_winner[m][i]}} & request_address[i]);
+        urgent_data[m]    = urgent_data[m] | ({128{urgent_winner[m][i]}} & request_data[i]);
       end
     end
   end
@@ -107,8 +123,13 @@ module lf_banks #(
     for (int m = 0; m < 8; m++) begin
       grant          = grant | winner[m];
       bank_enable[m] = winner[m] != '0;
+      urgent_wins[m] = urgent_winner[m] != '0;
       owner_wins[m]  = (buffer_owner[m / 4] != 2'd3) && (role_winner[buffer_owner[m / 4]][m % 4] != '0);
-      if (owner_wins[m]) begin
+      if (urgent_wins[m]) begin
+        bank_write[m]      = 1'b1;
+        bank_address[m]    = urgent_address[m];
+        bank_write_data[m] = urgent_data[m];
+      end else if (owner_wins[m]) begin
         bank_write[m]      = role_write[buffer_owner[m / 4]][m % 4];
         bank_address[m]    = role_address[buffer_owner[m / 4]][m % 4];
         bank_write_data[m] = role_data[buffer_owner[m / 4]][m % 4];

@@ -12,19 +12,17 @@ module lf_loader
   input  logic                   start,
   input  logic                   active,
 
-  // pixel and edge FIFOs
-  input  logic [159:0]           pixel_head,
-  input  logic                   pixel_not_empty,
-  output logic                   pixel_pop,
-  input  logic [63:0]            edge_head,
-  input  logic                   edge_not_empty,
-  output logic                   edge_pop,
+  // port registers
+  input  logic [159:0]           pixel_data,
+  input  logic                   pixel_valid,
+  input  logic [63:0]            edge_data,
+  input  logic                   edge_valid,
 
   // bank requests
   output logic                   pixel_request,
   output logic [1:0]             pixel_bank,
   output logic [7:0]             pixel_address_out,
-  output logic [127:0]           pixel_data,
+  output logic [127:0]           pixel_write_data,
   input  logic                   pixel_grant,
   output logic                   deferred_request,
   output logic [1:0]             deferred_bank,
@@ -34,22 +32,22 @@ module lf_loader
   output logic                   edge_request,
   output logic [1:0]             edge_bank,
   output logic [7:0]             edge_address_out,
-  output logic [127:0]           edge_data,
+  output logic [127:0]           edge_write_data,
   input  logic                   edge_grant,
 
   // status
+  output logic                   idle,
   output logic                   header_valid,
   output logic [HEADER_BITS-1:0] header,
   output logic                   pixels_done,
   output logic                   edges_done
 );
 
-  logic [8:0]  pixel_beat;
+  // ==========================================================================
+  // Pixel beats
+  // ==========================================================================
 
-  logic [6:0]  edge_beat;
-  logic [63:0] edge_low;
-
-  // Pixel beats, two words each
+  logic [8:0]        pixel_beat;
   logic [1:0]        plane;
   logic signed [7:0] row;
   logic [2:0]        word;
@@ -69,39 +67,36 @@ module lf_loader
     end
   end
 
-  // The low word is written at once; the high word waits in a queue and lands while the
-  // next row, in another bank, is written. That takes a beat every cycle.
+  // A beat is never refused: its low word has the first place in the loading role, and
+  // its high word waits in a queue, landing while the next row, in another bank, is
+  // written.
   logic [89:0] deferred_head;
   logic        deferred_not_empty;
-  logic        deferred_room;
-  logic        take;
 
-  assign pixel_request     = active && !start && (pixel_beat != 9'd384) && pixel_not_empty && deferred_room;
+  assign pixel_request     = pixel_valid;
   assign pixel_bank        = row[1:0];
-  assign pixel_address_out = pixel_address(plane, row, {word[2:1], 1'b0});
-  assign pixel_data        = {48'd0, pixel_head[79:0]};
-  assign take              = pixel_grant;
-  assign pixel_pop         = take;
+  assign pixel_address_out = pixel_address(plane, row, word);
+  assign pixel_write_data  = {48'd0, pixel_data[79:0]};
 
   lf_fifo #(
     .WIDTH        (90),
     .ADDRESS_BITS (3),
     .DEPTH        (6),
-    .STOP         (2)
+    .STOP         (1)
   ) u_deferred (
     .clk       (clk),
     .reset     (reset || start),
     .test_mode (test_mode),
-    .push      (take),
-    .push_data ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_head[159:80]}),
+    .push      (pixel_valid),
+    .push_data ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_data[159:80]}),
     .pop       (deferred_grant),
     .head      (deferred_head),
     .not_empty (deferred_not_empty),
     .count     (),
-    .room      (deferred_room)
+    .room      ()
   );
 
-  assign deferred_request = deferred_not_empty && !start;
+  assign deferred_request = deferred_not_empty;
   assign deferred_bank    = deferred_head[89:88];
   assign deferred_address = deferred_head[87:80];
   assign deferred_data    = {48'd0, deferred_head[79:0]};
@@ -109,47 +104,121 @@ module lf_loader
   always_ff @(posedge clk) begin
     if (reset || start) begin
       pixel_beat <= '0;
-    end else if (take) begin
+    end else if (pixel_valid) begin
       pixel_beat <= pixel_beat + 1'b1;
     end
   end
 
   assign pixels_done = (pixel_beat == 9'd384) && !deferred_not_empty;
 
-  // Edge beats: header, then pairs of beats into one word
-  logic [6:0] edge_index;
-  logic [5:0] edge_word;
+  // ==========================================================================
+  // Edge beats: the header, then pairs of beats into one word
+  // ==========================================================================
 
-  assign edge_index       = edge_beat - 1'b1;
-  assign edge_word        = edge_index[6:1];
-  assign edge_request     = active && !start && !edges_done && edge_not_empty && (edge_beat != 7'd0) && edge_index[0];
-  assign edge_bank        = edge_word[1:0];
-  assign edge_address_out = edge_address(edge_word);
-  assign edge_data        = {edge_head, edge_low};
-  assign edge_pop         = edge_grant
-                         || (active && !start && !edges_done && edge_not_empty && ((edge_beat == 7'd0) || !edge_index[0]));
+  // Finished words wait in a pool of four slots and leave oldest first, each as soon as
+  // its bank is not taken by a pixel word. Pixel words go first, so that the deferred
+  // queue keeps pace with the rows; words of one bank can then meet in the pool.
+  localparam int SLOTS = 4;
 
-  always_ff @(posedge clk) begin
-    if (reset || start) begin
-      edge_beat    <= '0;
-      header_valid <= 1'b0;
-    end else if (edge_pop) begin
-      edge_beat <= edge_beat + 1'b1;
-      if (edge_beat == 7'd0) begin
-        header_valid <= 1'b1;
+  logic [6:0]              edge_beat;
+  logic [6:0]              edge_index;
+  logic [5:0]              edge_word;
+  logic [63:0]             edge_low;
+  logic [SLOTS-1:0]        slot_valid;
+  logic [SLOTS-1:0][127:0] slot_data;
+  logic [SLOTS-1:0][5:0]   slot_word;
+  logic [SLOTS-1:0]        slot_free;
+  logic [SLOTS-1:0]        slot_pick;
+  logic [SLOTS-1:0]        slot_empty;
+  logic [SLOTS-1:0]        slot_fill;
+  logic [3:0]              bank_taken;
+  logic                    word_done;
+
+  assign edge_index = edge_beat - 1'b1;
+  assign edge_word  = edge_index[6:1];
+  assign word_done  = edge_valid && (edge_beat != 7'd0) && edge_index[0];
+
+  always_comb begin
+    bank_taken = '0;
+    if (pixel_valid) begin
+      bank_taken[pixel_bank] = 1'b1;
+    end
+    if (deferred_not_empty && !(pixel_valid && (pixel_bank == deferred_bank))) begin
+      bank_taken[deferred_bank] = 1'b1;
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_free[k] = slot_valid[k] && !bank_taken[slot_word[k][1:0]];
+    end
+    // Oldest free slot: no other free slot holds an earlier word
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_pick[k] = slot_free[k];
+      for (int j = 0; j < SLOTS; j++) begin
+        if ((j != k) && slot_free[j] && (slot_word[j] < slot_word[k])) begin
+          slot_pick[k] = 1'b0;
+        end
+      end
+    end
+    slot_empty = ~slot_valid;
+    slot_fill  = word_done ? (slot_empty & ~(slot_empty - 1'b1)) : '0;
+  end
+
+  assign edge_request = slot_free != '0;
+
+  always_comb begin
+    edge_bank        = '0;
+    edge_address_out = '0;
+    edge_write_data  = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_pick[k]) begin
+        edge_bank        = slot_word[k][1:0];
+        edge_address_out = edge_address(slot_word[k]);
+        edge_write_data  = slot_data[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (edge_pop && (edge_beat == 7'd0)) begin
-      header <= edge_head[HEADER_BITS-1:0];
-    end
-    if (edge_pop && (edge_beat != 7'd0) && !edge_index[0]) begin
-      edge_low <= edge_head;
+    if (reset || start) begin
+      edge_beat    <= '0;
+      header_valid <= 1'b0;
+      slot_valid   <= '0;
+    end else begin
+      if (edge_valid) begin
+        edge_beat <= edge_beat + 1'b1;
+        if (edge_beat == 7'd0) begin
+          header_valid <= 1'b1;
+        end
+      end
+      slot_valid <= (slot_valid & ~(edge_grant ? slot_pick : '0)) | slot_fill;
     end
   end
 
-  assign edges_done = edge_beat == 7'd97;
+  always_ff @(posedge clk) begin
+    if (edge_valid && (edge_beat == 7'd0)) begin
+      header <= edge_data[HEADER_BITS-1:0];
+    end
+    if (edge_valid && (edge_beat != 7'd0) && !edge_index[0]) begin
+      edge_low <= edge_data;
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_fill[k]) begin
+        slot_data[k] <= {edge_data, edge_low};
+        slot_word[k] <= edge_word;
+      end
+    end
+  end
+
+  assign edges_done = (edge_beat == 7'd97) && (slot_valid == '0);
+  assign idle       = (pixel_beat == '0) && (edge_beat == '0);
+
+  // Beats come only while loading, every pixel word is taken at once, and the pool
+  // has room for every edge word
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(pixel_valid || edge_valid) || (active && !start));
+      assert (!pixel_valid || pixel_grant);
+      assert (!word_done || (slot_valid != '1));
+    end
+  end
 
 endmodule

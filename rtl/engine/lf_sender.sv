@@ -113,7 +113,18 @@ module lf_sender
     .room      ()
   );
 
-  assign send = not_empty && strip_ready_q;
+  // The strip is a unit: its first beat waits for ready, the others go as they come
+  logic started;
+
+  assign send = not_empty && (strip_ready_q || started);
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      started <= 1'b0;
+    end else if (send) begin
+      started <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

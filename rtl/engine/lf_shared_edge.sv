@@ -14,17 +14,12 @@ module lf_shared_edge
   input  logic         active,
   input  logic [2:0]   sharpness,
 
-  // strip from the west
-  input  logic [79:0]  strip_head,
-  input  logic         strip_not_empty,
-  output logic         strip_pop,
-
   // strip back to the west
   output logic [79:0]  return_data,
   output logic         return_valid,
   input  logic         return_ready_q,
 
-  // bank reads of column 0 and the edge words
+  // bank reads of column 0, the parked strip and the edge words
   output logic         read_request,
   output logic [1:0]   read_bank,
   output logic [7:0]   read_address,
@@ -65,15 +60,24 @@ module lf_shared_edge
   endfunction
 
   // ==========================================================================
-  // Column-0 words and edge bytes, ahead of the strip
+  // Column-0 words, strip words and edge bytes
   // ==========================================================================
+
+  // A row reads its edge word (every fourth row), its strip word (every luma row and
+  // every other chroma row, as a chroma beat holds two rows) and its column-0 word.
+  localparam logic [1:0] KIND_ROW   = 2'd0;
+  localparam logic [1:0] KIND_EDGE  = 2'd1;
+  localparam logic [1:0] KIND_STRIP = 2'd2;
 
   logic [7:0]        read_row;
   logic              read_edge_done;
+  logic              read_strip_done;
   logic [1:0]        read_plane;
   logic signed [7:0] read_row_number;
   logic              edge_needed;
+  logic              strip_needed;
   logic [5:0]        edge_word;
+  logic [6:0]        strip_beat;
   logic [2:0]        rows_in_flight;
   logic [1:0]        row_count;
   logic              word_issue;
@@ -81,49 +85,62 @@ module lf_shared_edge
   assign read_plane      = plane_of(read_row);
   assign read_row_number = row_of(read_row);
   assign edge_needed     = (read_row_number[1:0] == 2'd0) && !read_edge_done;
+  assign strip_needed    = (!read_row[6] || !read_row[0]) && !read_strip_done;
+  assign strip_beat      = read_row[6] ? 7'd32 + {1'b0, read_row[6:1]} : read_row[6:0];
   assign edge_word       = (read_plane == PLANE_LUMA) ? {2'd0, read_row_number[5:2]}
                          : (read_plane == PLANE_CB)   ? 6'd32 + {4'd0, read_row_number[4:3]}
                                                       : 6'd40 + {4'd0, read_row_number[4:3]};
 
   assign read_request = active && !start && !read_row[7]
-                     && (edge_needed || read_edge_done || (read_row_number[1:0] != 2'd0))
                      && ((rows_in_flight + {1'b0, row_count}) < 3'd2);
-  assign read_bank    = edge_needed ? edge_word[1:0] : read_row_number[1:0];
-  assign read_address = edge_needed ? edge_address(edge_word) : pixel_address(read_plane, read_row_number, 3'd0);
-  assign word_issue   = read_grant && !edge_needed;
+  assign read_bank    = edge_needed  ? edge_word[1:0]
+                      : strip_needed ? strip_beat[1:0] : read_row_number[1:0];
+  assign read_address = edge_needed  ? edge_address(edge_word)
+                      : strip_needed ? strip_address(strip_beat) : pixel_address(read_plane, read_row_number, 3'd0);
+  assign word_issue   = read_grant && !edge_needed && !strip_needed;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      read_row       <= '0;
-      read_edge_done <= 1'b0;
+      read_row        <= '0;
+      read_edge_done  <= 1'b0;
+      read_strip_done <= 1'b0;
     end else if (read_grant) begin
       if (edge_needed) begin
         read_edge_done <= 1'b1;
+      end else if (strip_needed) begin
+        read_strip_done <= 1'b1;
       end else begin
-        read_edge_done <= 1'b0;
-        read_row       <= read_row + 1'b1;
+        read_edge_done  <= 1'b0;
+        read_strip_done <= 1'b0;
+        read_row        <= read_row + 1'b1;
       end
     end
   end
 
-  logic [2:0]      tag_edge;
+  logic [2:0][1:0] tag_kind;
   logic [2:0][3:0] tag_byte;
 
   always_ff @(posedge clk) begin
-    tag_edge    <= {tag_edge[1:0], edge_needed};
+    tag_kind[0] <= edge_needed ? KIND_EDGE : strip_needed ? KIND_STRIP : KIND_ROW;
+    tag_kind[1] <= tag_kind[0];
+    tag_kind[2] <= tag_kind[1];
     tag_byte[0] <= (read_plane == PLANE_LUMA) ? 4'd0 : {read_row_number[2], 3'd0};
     tag_byte[1] <= tag_byte[0];
     tag_byte[2] <= tag_byte[1];
   end
 
-  logic [7:0] edge_byte;
-  logic       row_push;
+  logic [7:0]  edge_byte;
+  logic [79:0] strip_word;
+  logic        row_push;
 
-  assign row_push = read_valid && !tag_edge[2];
+  assign row_push = read_valid && (tag_kind[2] == KIND_ROW);
 
   always_ff @(posedge clk) begin
-    if (read_valid && tag_edge[2]) begin
+    if (read_valid && (tag_kind[2] == KIND_EDGE)) begin
       edge_byte <= read_data[8*tag_byte[2] +: 8];
+    end
+    if (read_valid && (tag_kind[2] == KIND_STRIP)) begin
+      strip_word <= read_data[79:0];
     end
   end
 
@@ -135,12 +152,12 @@ module lf_shared_edge
     end
   end
 
-  logic [87:0] row_head;
-  logic        row_not_empty;
-  logic        row_pop;
+  logic [167:0] row_head;
+  logic         row_not_empty;
+  logic         row_pop;
 
   lf_fifo #(
-    .WIDTH        (88),
+    .WIDTH        (168),
     .ADDRESS_BITS (1),
     .STOP         (1)
   ) u_rows (
@@ -148,7 +165,7 @@ module lf_shared_edge
     .reset     (reset || start),
     .test_mode (test_mode),
     .push      (row_push),
-    .push_data ({edge_byte, read_data[79:0]}),
+    .push_data ({edge_byte, strip_word, read_data[79:0]}),
     .pop       (row_pop),
     .head      (row_head),
     .not_empty (row_not_empty),
@@ -170,15 +187,17 @@ module lf_shared_edge
   logic         op_ready;
   logic [139:0] window;
   logic [7:0]   op_byte;
+  logic [79:0]  strip_head;
+
+  assign strip_head = row_head[159:80];
 
   assign op_chroma = op_row >= 8'd64;
   assign op_odd    = op_row[0];
-  assign op_byte   = row_head[87:80];
-  assign op_ready  = active && !start && !op_row[7] && row_not_empty && strip_not_empty
+  assign op_byte   = row_head[167:160];
+  assign op_ready  = active && !start && !op_row[7] && row_not_empty
                   && ((ops_in_flight + {1'b0, write_count}) < 3'd2) && ((ops_in_flight + {1'b0, return_count}) < 3'd2);
   assign op_issue  = op_ready && filter_grant;
   assign row_pop   = op_issue;
-  assign strip_pop = op_issue && (!op_chroma || op_odd);
 
   always_comb begin
     window = '0;
@@ -293,7 +312,19 @@ module lf_shared_edge
     .room      ()
   );
 
-  assign send = return_not_empty && return_ready_q && !start;
+  // The returned strip is a unit: its first beat waits for ready, the others go as
+  // they come
+  logic return_started;
+
+  assign send = return_not_empty && (return_ready_q || return_started) && !start;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      return_started <= 1'b0;
+    end else if (send) begin
+      return_started <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

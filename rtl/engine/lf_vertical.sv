@@ -249,11 +249,15 @@ module lf_vertical
   // A row's operation registers are reloaded when its last word returns, so the last read
   // of a row waits (pace) until the previous row has issued all its operations. A row
   // that goes into the transpose buffer waits until the horizontal pass has read that row
-  // of the previous strip.
+  // of the previous strip. A row also waits for writeback room for itself and every row
+  // still in flight, because the strip arrivals may hold the banks.
   logic [6:0] in_flight;
+  logic [3:0] queue_count;
+  logic       writeback_push;
   logic [2:0] pace;
   logic       queue_empty;
   logic       row_free;
+  logic       writeback_room;
   logic       issue;
 
   logic look_last;
@@ -273,9 +277,10 @@ module lf_vertical
     end
   end
 
-  assign look_last = slot == look.last_read;
-  assign issue     = (state == STATE_ISSUE)
-                  && ((slot != 3'd0) || row_free)
+  assign look_last      = slot == look.last_read;
+  assign writeback_room = (7'(queue_count) + 7'(writeback_push) + in_flight) < 7'd6;
+  assign issue          = (state == STATE_ISSUE)
+                  && ((slot != 3'd0) || (row_free && writeback_room))
                   && (!look_last || (pace <= 3'd1));
 
   assign read_request = issue;
@@ -624,8 +629,8 @@ module lf_vertical
   // Writebacks
   // ==========================================================================
 
-  // Rows finish no faster than their writebacks drain once they have the top bank
-  // priority, which they take from two entries on; four entries are then enough.
+  // Writebacks take the top place of the processing role from two entries on. The strip
+  // arrivals still come first, so a row is issued only with an entry kept for it.
   localparam int ENTRY_BITS = 2 + 8 + 8 + 2 + 160;
 
   logic [ENTRY_BITS-1:0] queue_head;
@@ -639,10 +644,8 @@ module lf_vertical
   logic [2:0]            writeback_word;
   logic [1:0][79:0]      entry_data;
   logic [1:0][79:0]      writeback_words;
-  logic [2:0]            queue_count;
 
   // The finished row is in the merge register in the cycle after its last operation
-  logic writeback_push;
   row_t writeback_row;
 
   always_ff @(posedge clk) begin
@@ -668,7 +671,8 @@ module lf_vertical
 
   lf_fifo #(
     .WIDTH        (ENTRY_BITS),
-    .ADDRESS_BITS (2),
+    .ADDRESS_BITS (3),
+    .DEPTH        (6),
     .STOP         (1)
   ) u_writebacks (
     .clk       (clk),

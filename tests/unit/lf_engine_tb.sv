@@ -152,7 +152,8 @@ module lf_engine_tb #(
   end
 
   // ==========================================================================
-  // Dispatcher: one register stage each way under the partition
+  // Dispatcher: one register stage each way under the partition. A superblock opens on
+  // the engine's registered ready, and both its units then go without looking at ready.
   // ==========================================================================
 
   // The dispatcher also lists, per line-buffer column, the engines that will read and
@@ -175,12 +176,28 @@ module lf_engine_tb #(
   int                 edge_target;
   logic               pixel_go;
   logic               edge_go;
+  logic               unit_open;
+  int                 unit_index;
 
   always_comb begin
     pixel_target = (pixel_beat / 384) % ENGINES;
     edge_target  = (edge_beat / 97) % ENGINES;
-    pixel_go     = rst_n && (pixel_beat < superblocks * 384) && pixel_ready_1[pixel_target];
-    edge_go      = rst_n && (edge_beat < superblocks * 97) && edge_ready_1[edge_target];
+    pixel_go     = rst_n && unit_open && (pixel_beat < (unit_index + 1) * 384);
+    edge_go      = rst_n && unit_open && (edge_beat < (unit_index + 1) * 97);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unit_open  <= 1'b0;
+      unit_index <= 0;
+    end else if (!unit_open) begin
+      if ((unit_index < superblocks) && pixel_ready_1[unit_index % ENGINES] && edge_ready_1[unit_index % ENGINES]) begin
+        unit_open <= 1'b1;
+      end
+    end else if ((pixel_beat == (unit_index + 1) * 384) && (edge_beat == (unit_index + 1) * 97)) begin
+      unit_open  <= 1'b0;
+      unit_index <= unit_index + 1;
+    end
   end
 
   always_ff @(posedge clk) begin
