@@ -1,0 +1,155 @@
+# ============================================================================
+# broom_lf.sdc
+# Timing constraints of the Broom-LF top
+# ============================================================================
+
+# Mode
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset, so
+# scan_enable and test_mode stay free and shift paths get hold repair too.
+set timing_mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set timing_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set timing_mode $::env(SIGNOFF_MODE)
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set core_period      909
+set entropy_period   1250
+if {$timing_mode eq "shift"} {
+  set core_period    10000
+  set entropy_period 10000
+}
+
+create_clock -name core_clk    -period $core_period    [get_ports core_clk]
+create_clock -name entropy_clk -period $entropy_period [get_ports entropy_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Mode case analysis
+# ============================================================================
+
+# Held in sign-off only: a flow that held test_mode would leave the gated
+# registers untimed in shift.
+if {$timing_mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_enable test_mode}]
+} elseif {$timing_mode eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_enable test_mode}]
+}
+
+# ============================================================================
+# Drivers, loads and limits
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_max_transition 70 [current_design]
+set_max_transition 40 -clock_path [all_clocks]
+
+source [file join [file dirname [info script]] grade.tcl]
+
+# ============================================================================
+# Core clock ports
+# ============================================================================
+
+set pixel_inputs  [get_ports {pixel_in_data[*] pixel_in_start pixel_in_frame[*] pixel_in_size[*] pixel_in_valid pixel_out_ready}]
+set pixel_outputs [get_ports {pixel_in_ready pixel_out_data[*] pixel_out_start pixel_out_frame[*] pixel_out_valid}]
+
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 108} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set pixel_input_max   320
+set pixel_output_max  360
+if {$timing_mode eq "shift"} {
+  set pixel_input_max  [expr {0.25 * $core_period}]
+  set pixel_output_max [expr {0.25 * $core_period}]
+}
+set_input_delay  {*}$core_outside -max $pixel_input_max  $pixel_inputs
+set_input_delay  {*}$core_outside -min 0                 $pixel_inputs
+set_output_delay {*}$core_outside -max $pixel_output_max $pixel_outputs
+set_output_delay {*}$core_outside -min 0                 $pixel_outputs
+
+set core_scan_max [expr {0.25 * $core_period}]
+set_input_delay  {*}$core_outside -max $core_scan_max $core_scan_in
+set_input_delay  {*}$core_outside -min 0              $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_max $core_scan_out
+set_output_delay {*}$core_outside -min 0              $core_scan_out
+
+# Scan controls
+# Both reach every domain, so each also has a delay on entropy_clk below.
+set scan_controls [get_ports {scan_enable test_mode}]
+set_input_delay {*}$core_outside -max $core_scan_max $scan_controls
+set_input_delay {*}$core_outside -min 0              $scan_controls
+
+# ============================================================================
+# Entropy clock ports
+# ============================================================================
+
+set mode_info_inputs  [get_ports {mode_info_data[*] mode_info_valid}]
+set mode_info_outputs [get_ports mode_info_ready]
+
+set entropy_scan_in  {}
+set entropy_scan_out {}
+for {set chain 108} {$chain < 112} {incr chain} {
+  lappend entropy_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend entropy_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set entropy_outside [at_mean_arrival entropy_clk]
+
+set mode_info_max 560
+if {$timing_mode eq "shift"} {
+  set mode_info_max [expr {0.25 * $entropy_period}]
+}
+set_input_delay  {*}$entropy_outside -max $mode_info_max $mode_info_inputs
+set_input_delay  {*}$entropy_outside -min 0              $mode_info_inputs
+set_output_delay {*}$entropy_outside -max $mode_info_max $mode_info_outputs
+set_output_delay {*}$entropy_outside -min 0              $mode_info_outputs
+
+set entropy_scan_max [expr {0.25 * $entropy_period}]
+set_input_delay  {*}$entropy_outside -max $entropy_scan_max $entropy_scan_in
+set_input_delay  {*}$entropy_outside -min 0                 $entropy_scan_in
+set_output_delay {*}$entropy_outside -max $entropy_scan_max $entropy_scan_out
+set_output_delay {*}$entropy_outside -min 0                 $entropy_scan_out
+
+set_input_delay {*}$entropy_outside -max $entropy_scan_max -add_delay $scan_controls
+set_input_delay {*}$entropy_outside -min 0                 -add_delay $scan_controls
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+set reset_inputs [get_ports {core_rst_n entropy_rst_n}]
+
+# The reset pins are asynchronous and reach only the reset synchronizers.
+# Their arrival is bounded to one core period, and removal is not timed
+# because the second stage takes up a release near the clock edge.
+set_max_delay 909 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ============================================================================
+# Mode-info FIFO crossings
+# ============================================================================
+
+# The two clocks are asynchronous. Their paths are the FIFO's Gray pointers
+# into two-flop synchronizers and its words, which are read only once the
+# synchronized pointer shows them. Each path is held to one core period, so a
+# word settles before its pointer is seen, and hold between the two clocks has
+# no meaning.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks entropy_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
+set_false_path -hold -from [get_clocks entropy_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
