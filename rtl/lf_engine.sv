@@ -527,8 +527,7 @@ module lf_engine
   lf_fifo #(
     .WIDTH        (90),
     .ADDRESS_BITS (2),
-    .DEPTH        (3),
-    .STOP         (1)
+    .DEPTH        (3)
   ) u_west_arrivals (
     .clk       (core_clk),
     .reset     (shared_start),
@@ -538,8 +537,7 @@ module lf_engine
     .pop       (grant[REQUEST_WEST_ARRIVE]),
     .head      (west_head),
     .not_empty (west_not_empty),
-    .count     (),
-    .room      ()
+    .count     ()
   );
 
   assign request[REQUEST_WEST_ARRIVE]         = west_not_empty;

@@ -1,13 +1,12 @@
 // ============================================================================
 // lf_fifo.sv
-// Flop FIFO with a registered head and early-stop room
+// Flop FIFO with a registered head
 // ============================================================================
 
 module lf_fifo #(
   parameter int WIDTH        = 8,
   parameter int ADDRESS_BITS = 3,
-  parameter int DEPTH        = 1 << ADDRESS_BITS,
-  parameter int STOP         = 6
+  parameter int DEPTH        = 1 << ADDRESS_BITS
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -17,8 +16,7 @@ module lf_fifo #(
   input  logic                  pop,
   output logic [WIDTH-1:0]      head,
   output logic                  not_empty,
-  output logic [ADDRESS_BITS:0] count,
-  output logic                  room
+  output logic [ADDRESS_BITS:0] count
 );
 
   // The oldest entry sits in the head register, so readers see a flop; the others wait
@@ -35,16 +33,12 @@ module lf_fifo #(
   assign to_slot    = push && !to_head;
   assign from_slot  = pop && (count > 1);
 
-  // Count and room
-  // room is registered and counts STOP free entries, so a sender that reacts to it a few
-  // cycles late still finds space.
+  // Count
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
-      room  <= 1'b0;
     end else begin
       count <= count_next;
-      room  <= (DEPTH - int'(count_next)) >= STOP;
     end
   end
 

@@ -264,9 +264,20 @@ module lf_filter
   assign filter1_next = (round_four > 8'sd63) ? 7'sd63 : round_four[6:0];
   assign filter2_next = (round_three > 8'sd63) ? 7'sd63 : round_three[6:0];
 
-  // Thirteen-tap filter. The six- and eight-tap sums are short, so they wait until
-  // stage 3 and leave the stage-1 samples to this tree alone.
+  // Wide filters
+  logic [39:0]  six_next;
+  logic [59:0]  eight_next;
   logic [119:0] thirteen_next;
+
+  lf_filter_wide #(.HALF(2)) u_six (
+    .pixels   (pixels_1),
+    .filtered (six_next)
+  );
+
+  lf_filter_wide #(.HALF(3)) u_eight (
+    .pixels   (pixels_1),
+    .filtered (eight_next)
+  );
 
   lf_filter_wide #(.HALF(6)) u_thirteen (
     .pixels   (pixels_1),
@@ -284,6 +295,8 @@ module lf_filter
   logic                 hev_2;
   logic signed [6:0]    filter1_2;
   logic signed [6:0]    filter2_2;
+  logic [39:0]          six_2;
+  logic [59:0]          eight_2;
   logic [119:0]         thirteen_2;
 
   always_ff @(posedge clk) begin
@@ -304,11 +317,13 @@ module lf_filter
     hev_2             <= hev_mask;
     filter1_2         <= filter1_next;
     filter2_2         <= filter2_next;
+    six_2             <= six_next;
+    eight_2           <= eight_next;
     thirteen_2        <= thirteen_next;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: narrow and short wide filters, output select
+  // Stage 3: narrow filter outputs, output select
   // --------------------------------------------------------------------------
 
   logic [9:0] p1_2, p0_2, q0_2, q1_2;
@@ -333,19 +348,6 @@ module lf_filter
   assign narrow_p0 = clip_pixel($signed({2'b00, p0_2}) + 12'(filter2_2));
   assign narrow_q0 = clip_pixel($signed({2'b00, q0_2}) - 12'(filter1_2));
 
-  logic [39:0] six;
-  logic [59:0] eight;
-
-  lf_filter_wide #(.HALF(2)) u_six (
-    .pixels   (pixels_2),
-    .filtered (six)
-  );
-
-  lf_filter_wide #(.HALF(3)) u_eight (
-    .pixels   (pixels_2),
-    .filtered (eight)
-  );
-
   logic [139:0] pixels_next;
 
   always_comb begin
@@ -354,10 +356,10 @@ module lf_filter
       pixels_next[129:10] = thirteen_2;
     end
     if (select_eight_2) begin
-      pixels_next[99:40] = eight;
+      pixels_next[99:40] = eight_2;
     end
     if (select_six_2) begin
-      pixels_next[89:50] = six;
+      pixels_next[89:50] = six_2;
     end
     if (select_narrow_2) begin
       pixels_next[69:60] = narrow_p0;

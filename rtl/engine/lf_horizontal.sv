@@ -178,8 +178,7 @@ module lf_horizontal
 
   lf_fifo #(
     .WIDTH        (BYTES * 8),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_bytes (
     .clk       (clk),
     .reset     (reset || start),
@@ -189,8 +188,7 @@ module lf_horizontal
     .pop       (bytes_pop),
     .head      (bytes_head),
     .not_empty (bytes_not_empty),
-    .count     (bytes_count),
-    .room      ()
+    .count     (bytes_count)
   );
 
   always_ff @(posedge clk) begin

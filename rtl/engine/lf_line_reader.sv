@@ -68,8 +68,7 @@ module lf_line_reader
 
   lf_fifo #(
     .WIDTH        (240),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_words (
     .clk       (clk),
     .reset     (reset || start),
@@ -79,8 +78,7 @@ module lf_line_reader
     .pop       (pop),
     .head      (head),
     .not_empty (not_empty),
-    .count     (count),
-    .room      ()
+    .count     (count)
   );
 
   // Three pixel words of each line word

@@ -102,13 +102,19 @@ module lf_line_writer
   end
 
   // The port register collects the word; it is only read in the cycle after the launch.
+  // It is held inverted, so the kit's flops, which have only an inverted output, drive
+  // the pins with no inverter.
+  logic [239:0] write_data_inverted;
+
   always_ff @(posedge clk) begin
     if ((state == READ) && (issued == 2'd0)) begin
-      write_data <= '0;
+      write_data_inverted <= '1;
     end else if (read_valid) begin
-      write_data[80*returned +: 80] <= read_data[79:0];
+      write_data_inverted[80*returned +: 80] <= ~read_data[79:0];
     end
   end
+
+  assign write_data = ~write_data_inverted;
 
   // Port registers
   always_ff @(posedge clk) begin

@@ -81,8 +81,7 @@ module lf_loader
   lf_fifo #(
     .WIDTH        (90),
     .ADDRESS_BITS (3),
-    .DEPTH        (6),
-    .STOP         (1)
+    .DEPTH        (5)
   ) u_deferred (
     .clk       (clk),
     .reset     (reset || start),
@@ -92,8 +91,7 @@ module lf_loader
     .pop       (deferred_grant),
     .head      (deferred_head),
     .not_empty (deferred_not_empty),
-    .count     (),
-    .room      ()
+    .count     ()
   );
 
   assign deferred_request = deferred_not_empty;

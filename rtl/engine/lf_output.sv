@@ -51,7 +51,7 @@ module lf_output
   // Two read streams; stream s reads unit rows s, s+2, s+4 ...
   logic [1:0][2:0]   stream_word;
   logic [1:0][3:0]   stream_in_flight;
-  logic [1:0][2:0]   queue_count;
+  logic [1:0][1:0]   queue_count;
   logic [1:0]        stream_done;
   logic [1:0][1:0]   stream_plane;
   logic [1:0]        beat_issued;
@@ -70,7 +70,7 @@ module lf_output
     // the rows of the plane from the current one on.
     always_comb begin
       row_end = stream_word[s] == ((stream_plane[s] == PLANE_LUMA) ? 3'd7 : 3'd3);
-      credit  = stream_word[s][0] || (({1'b0, queue_count[s]} + stream_in_flight[s]) < 4'd4);
+      credit  = stream_word[s][0] || (({2'b00, queue_count[s]} + stream_in_flight[s]) < 4'd3);
     end
 
     assign stream_done[s]     = stream_plane[s] == 2'd3;
@@ -138,8 +138,8 @@ module lf_output
 
     lf_fifo #(
       .WIDTH        (160),
-      .ADDRESS_BITS (2),
-      .STOP         (1)
+      .ADDRESS_BITS (1),
+      .DEPTH        (3)
     ) u_queue (
       .clk       (clk),
       .reset     (reset || start),
@@ -149,8 +149,7 @@ module lf_output
       .pop       (stream_pop[s]),
       .head      (stream_head[s]),
       .not_empty (stream_not_empty[s]),
-      .count     (queue_count[s]),
-      .room      ()
+      .count     (queue_count[s])
     );
   end
 
@@ -188,6 +187,12 @@ module lf_output
   end
 
   // Port registers
+  // The data register is held inverted, so the kit's flops, which have only an inverted
+  // output, drive the pin with no inverter.
+  logic [159:0] pixel_data_inverted;
+
+  assign pixel_data = ~pixel_data_inverted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pixel_valid <= 1'b0;
@@ -198,7 +203,7 @@ module lf_output
 
   always_ff @(posedge clk) begin
     if (send) begin
-      pixel_data  <= stream_head[send_stream];
+      pixel_data_inverted <= ~stream_head[send_stream];
       pixel_last  <= sent_beats == total_beats - 1'b1;
       pixel_start <= (sent_beats == '0) && frame_start;
       pixel_frame <= frame;

@@ -65,8 +65,7 @@ module lf_return
   lf_fifo #(
     .WIDTH        (90),
     .ADDRESS_BITS (2),
-    .DEPTH        (3),
-    .STOP         (1)
+    .DEPTH        (3)
   ) u_arrivals (
     .clk       (clk),
     .reset     (reset || start),
@@ -76,8 +75,7 @@ module lf_return
     .pop       (arrive_grant),
     .head      (arrive_head),
     .not_empty (arrive_not_empty),
-    .count     (),
-    .room      ()
+    .count     ()
   );
 
   assign arrive_request = arrive_not_empty;

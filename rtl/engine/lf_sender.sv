@@ -98,8 +98,7 @@ module lf_sender
 
   lf_fifo #(
     .WIDTH        (80),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_queue (
     .clk       (clk),
     .reset     (reset || start),
@@ -109,8 +108,7 @@ module lf_sender
     .pop       (send),
     .head      (head),
     .not_empty (not_empty),
-    .count     (queue_count),
-    .room      ()
+    .count     (queue_count)
   );
 
   // The strip is a unit: its first beat waits for ready, the others go as they come
@@ -134,10 +132,16 @@ module lf_sender
     end
   end
 
+  // The data register is held inverted, so the kit's flops, which have only an inverted
+  // output, drive the pin with no inverter.
+  logic [79:0] strip_data_inverted;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      strip_data <= head;
+      strip_data_inverted <= ~head;
     end
   end
+
+  assign strip_data = ~strip_data_inverted;
 
 endmodule

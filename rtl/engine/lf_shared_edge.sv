@@ -158,8 +158,7 @@ module lf_shared_edge
 
   lf_fifo #(
     .WIDTH        (168),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_rows (
     .clk       (clk),
     .reset     (reset || start),
@@ -169,8 +168,7 @@ module lf_shared_edge
     .pop       (row_pop),
     .head      (row_head),
     .not_empty (row_not_empty),
-    .count     (row_count),
-    .room      ()
+    .count     (row_count)
   );
 
   // ==========================================================================
@@ -250,8 +248,7 @@ module lf_shared_edge
 
   lf_fifo #(
     .WIDTH        (87),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_writes (
     .clk       (clk),
     .reset     (reset || start),
@@ -261,8 +258,7 @@ module lf_shared_edge
     .pop       (write_pop),
     .head      (write_head),
     .not_empty (write_not_empty),
-    .count     (write_count),
-    .room      ()
+    .count     (write_count)
   );
 
   logic signed [7:0] write_row_number;
@@ -297,8 +293,7 @@ module lf_shared_edge
 
   lf_fifo #(
     .WIDTH        (80),
-    .ADDRESS_BITS (1),
-    .STOP         (1)
+    .ADDRESS_BITS (1)
   ) u_returns (
     .clk       (clk),
     .reset     (reset || start),
@@ -308,8 +303,7 @@ module lf_shared_edge
     .pop       (send),
     .head      (return_head),
     .not_empty (return_not_empty),
-    .count     (return_count),
-    .room      ()
+    .count     (return_count)
   );
 
   // The returned strip is a unit: its first beat waits for ready, the others go as
@@ -334,11 +328,17 @@ module lf_shared_edge
     end
   end
 
+  // The data register is held inverted, so the kit's flops, which have only an inverted
+  // output, drive the pin with no inverter.
+  logic [79:0] return_data_inverted;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      return_data <= return_head;
+      return_data_inverted <= ~return_head;
     end
   end
+
+  assign return_data = ~return_data_inverted;
 
   // Completion, counted a cycle after each write
   logic [7:0] rows_written;

@@ -672,8 +672,7 @@ module lf_vertical
   lf_fifo #(
     .WIDTH        (ENTRY_BITS),
     .ADDRESS_BITS (3),
-    .DEPTH        (6),
-    .STOP         (1)
+    .DEPTH        (6)
   ) u_writebacks (
     .clk       (clk),
     .reset     (reset || start),
@@ -686,8 +685,7 @@ module lf_vertical
     .pop       (queue_pop),
     .head      (queue_head),
     .not_empty (queue_not_empty),
-    .count     (queue_count),
-    .room      ()
+    .count     (queue_count)
   );
 
   assign {entry_bank, entry_address, entry_next_address, entry_count, entry_data} = queue_head;
