@@ -3,7 +3,9 @@
 // Broom-LF deblocking filter, top level
 // ============================================================================
 
-module broom_lf (
+module broom_lf
+  import broom_lf_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         entropy_clk,
@@ -28,8 +30,8 @@ module broom_lf (
 
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [111:0] scan_in,
-  output logic [111:0] scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // ==========================================================================
@@ -260,8 +262,8 @@ module broom_lf (
     .core_rst_n           (engine_reset_n[0]),
     .scan_enable          (scan_enable),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[23:0]),
-    .scan_out             (scan_out[23:0]),
+    .scan_in              (scan_in[0*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+    .scan_out             (scan_out[0*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
     .pixel_in_data        (engine_pixel_data[0]),
     .pixel_in_valid       (engine_pixel_valid[0]),
     .pixel_in_ready       (engine_pixel_ready[0]),
@@ -304,8 +306,8 @@ module broom_lf (
     .core_rst_n           (engine_reset_n[1]),
     .scan_enable          (scan_enable),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[47:24]),
-    .scan_out             (scan_out[47:24]),
+    .scan_in              (scan_in[1*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+    .scan_out             (scan_out[1*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
     .pixel_in_data        (engine_pixel_data[1]),
     .pixel_in_valid       (engine_pixel_valid[1]),
     .pixel_in_ready       (engine_pixel_ready[1]),
@@ -348,8 +350,8 @@ module broom_lf (
     .core_rst_n           (engine_reset_n[2]),
     .scan_enable          (scan_enable),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[71:48]),
-    .scan_out             (scan_out[71:48]),
+    .scan_in              (scan_in[2*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+    .scan_out             (scan_out[2*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
     .pixel_in_data        (engine_pixel_data[2]),
     .pixel_in_valid       (engine_pixel_valid[2]),
     .pixel_in_ready       (engine_pixel_ready[2]),
@@ -392,8 +394,8 @@ module broom_lf (
     .core_rst_n           (engine_reset_n[3]),
     .scan_enable          (scan_enable),
     .test_mode            (test_mode),
-    .scan_in              (scan_in[95:72]),
-    .scan_out             (scan_out[95:72]),
+    .scan_in              (scan_in[3*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
+    .scan_out             (scan_out[3*ENGINE_SCAN_CHAINS +: ENGINE_SCAN_CHAINS]),
     .pixel_in_data        (engine_pixel_data[3]),
     .pixel_in_valid       (engine_pixel_valid[3]),
     .pixel_in_ready       (engine_pixel_ready[3]),
@@ -432,6 +434,6 @@ module broom_lf (
   );
 
   // Top chains are stitched after synthesis.
-  assign scan_out[111:96] = '0;
+  assign scan_out[SCAN_CHAINS-1:ENGINES*ENGINE_SCAN_CHAINS] = '0;
 
 endmodule

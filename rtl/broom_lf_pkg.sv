@@ -20,8 +20,8 @@ package broom_lf_pkg;
 
   // Partitions and scan chains
   localparam int ENGINES             = 4;
-  localparam int ENGINE_SCAN_CHAINS  = 24;
-  localparam int TOP_CORE_CHAINS     = 12;
+  localparam int ENGINE_SCAN_CHAINS  = 36;
+  localparam int TOP_CORE_CHAINS     = 24;
   localparam int TOP_ENTROPY_CHAINS  = 4;
   localparam int SCAN_CHAINS         = ENGINES * ENGINE_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_ENTROPY_CHAINS;
 

@@ -13,8 +13,8 @@ module lf_engine
   input  logic         core_rst_n,
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out,
+  input  logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
+  output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
 
   input  logic [159:0] pixel_in_data,
   input  logic         pixel_in_valid,

@@ -110,7 +110,11 @@ module lf_line_writer
     if ((state == READ) && (issued == 2'd0)) begin
       write_data_inverted <= '1;
     end else if (read_valid) begin
-      write_data_inverted[80*returned +: 80] <= ~read_data[79:0];
+      for (int part = 0; part < 3; part++) begin
+        if (returned == 2'(part)) begin
+          write_data_inverted[80*part +: 80] <= ~read_data[79:0];
+        end
+      end
     end
   end
 

@@ -196,17 +196,21 @@ module lf_output
   always_ff @(posedge clk) begin
     if (reset) begin
       pixel_valid <= 1'b0;
+      pixel_last  <= 1'b0;
+      pixel_start <= 1'b0;
     end else begin
       pixel_valid <= send;
+      if (send) begin
+        pixel_last  <= sent_beats == total_beats - 1'b1;
+        pixel_start <= (sent_beats == '0) && frame_start;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
       pixel_data_inverted <= ~stream_head[send_stream];
-      pixel_last  <= sent_beats == total_beats - 1'b1;
-      pixel_start <= (sent_beats == '0) && frame_start;
-      pixel_frame <= frame;
+      pixel_frame         <= frame;
     end
   end
 

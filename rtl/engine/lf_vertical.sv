@@ -541,7 +541,7 @@ module lf_vertical
   // that holds them, which is the row's first operation or window rows 10..13.
   always_comb begin
     logic [PIXELS*10-1:0] flat;
-    int                   position;
+    int                   k;
     int                   low;
     int                   high;
     flat = merge;
@@ -558,11 +558,13 @@ module lf_vertical
       2'd3:    begin low = 1; high = 12; end
       default: begin low = 14; high = 0; end
     endcase
-    for (int k = 0; k < 14; k++) begin
-      position = 4 * int'(result_index) - 7 + k;
-      if (((k >= low) && (k <= high)) || result_first || (k >= 10)) begin
-        if ((position >= 0) && (position < PIXELS)) begin
-          flat[10*position +: 10] = filter_out[10*k +: 10];
+    // Runs over the destination pixels, because a write at a variable offset becomes a
+    // negative part-select in the written netlist, which the simulator gets wrong.
+    for (int p = 0; p < PIXELS; p++) begin
+      k = p + 7 - 4 * int'(result_index);
+      if ((k >= 0) && (k < 14)) begin
+        if (((k >= low) && (k <= high)) || result_first || (k >= 10)) begin
+          flat[10*p +: 10] = filter_out[10*k +: 10];
         end
       end
     end

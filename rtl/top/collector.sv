@@ -170,7 +170,8 @@ module collector #(
   logic         queue_push;
   logic         queue_pop;
   logic         advance;
-  logic [164:0] output_inverted;
+  logic [163:0] output_inverted;
+  logic         start_inverted;
 
   // Only the current engine can have a beat in its port register.
   always_comb begin
@@ -214,11 +215,19 @@ module collector #(
   // Held inverted, so the pins are driven without the kit's output inverters
   always_ff @(posedge clk) begin
     if (advance && (queue_valid || arrival)) begin
-      output_inverted <= queue_valid ? ~queue_data : ~arrival_data;
+      output_inverted <= queue_valid ? ~queue_data[163:0] : ~arrival_data[163:0];
     end
   end
 
-  assign pixel_out_start = ~output_inverted[164];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_inverted <= 1'b1;
+    end else if (advance && (queue_valid || arrival)) begin
+      start_inverted <= queue_valid ? !queue_data[164] : !arrival_data[164];
+    end
+  end
+
+  assign pixel_out_start = !start_inverted;
   assign pixel_out_frame = ~output_inverted[163:160];
   assign pixel_out_data  = ~output_inverted[159:0];
 

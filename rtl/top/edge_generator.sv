@@ -474,7 +474,11 @@ module edge_generator (
 
   always_ff @(posedge clk) begin
     if (final_valid) begin
-      beat_bytes[8*final_block[2:0] +: 8] <= edge_byte;
+      for (int b = 0; b < 7; b++) begin
+        if (final_block[2:0] == 3'(b)) begin
+          beat_bytes[8*b +: 8] <= edge_byte;
+        end
+      end
     end
   end
 

@@ -111,7 +111,7 @@ module lf_engine_tb #(
       .core_rst_n           (rst_n),
       .scan_enable          (1'b0),
       .test_mode            (1'b0),
-      .scan_in              (24'd0),
+      .scan_in              ('0),
       .scan_out             (),
       .pixel_in_data        (pixel_in_data[k]),
       .pixel_in_valid       (pixel_in_valid[k]),
