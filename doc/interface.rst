@@ -33,9 +33,9 @@ mode_info_valid  in   1      entropy_clk
 mode_info_ready  out  1      entropy_clk
 scan_enable      in   1      static       0 in func mode, 1 in shift mode
 test_mode        in   1      static       0 in func mode, 1 in shift mode
-scan_in          in   112    shift        chains, bits [24k+23:24k] of u_engine<k>, [107:96] top
-                                          core_clk chains, [111:108] top entropy_clk chains
-scan_out         out  112    shift        as scan_in
+scan_in          in   172    shift        chains, bits [36k+35:36k] of u_engine<k>, [167:144] top
+                                          core_clk chains, [171:168] top entropy_clk chains
+scan_out         out  172    shift        as scan_in
 ===============  ===  =====  ===========  =========================================================
 
 The scan chains are stitched after synthesis. In the RTL the scan inputs are unused, the
@@ -60,19 +60,46 @@ first cycle after a reset ends is taken at the first edge at which ready is high
 -------------------
 
 Each partition input goes straight into a flop and each output comes straight from a flop,
-ready included, on both sides of the boundary. The rules are as follows:
+ready included, on both sides of the boundary. A beat is transferred in each cycle in which
+valid is high at the receiver's input register, and the receiver does not qualify it with its
+ready. The partition's links are of the kinds listed below.
 
-* A beat is transferred in each cycle in which valid is high at the receiver's input
-  register. The receiver does not qualify it with its ready.
-* The sender launches a beat only in a cycle in which its registered copy of ready is high.
-* The receiver drives ready high only while it can still take at least 4 more beats.
+==================================  ====  ============  ==========================================
+Link                                Kind  Sender        Unit
+==================================  ====  ============  ==========================================
+pixel_in with edge_in               unit  top           one superblock, 384 pixel beats and 97
+                                                        edge beats
+strip_east_out to strip_west_in     unit  engine k      one strip to engine k + 1, 96 beats
+strip_west_out to strip_east_in     unit  engine k + 1  the returned strip, 96 beats
+pixel_out                           stop  engine        one beat
+line_request                        stop  engine        one word request
+line_write                          stop  engine        one word
+line_data                           none  top           one word
+==================================  ====  ============  ==========================================
 
-On a link between direct neighbours, at most three beats arrive after the receiver's ready
-output falls (launched on the sender's stale copy of ready), so the fourth slot is margin. The
-closing link of the strip ring buffers its beats and applies the same rule at each end, so both
-engines see a direct neighbour. ``line_data`` has no ready. The engine requests a line-buffer
-word only when it has room for it, and words return in request order, at most 5 cycles after
-the macro takes the address.
+On a unit link the receiver holds ready high only while it can take a whole unit at one beat a
+cycle with no back-pressure at all. The sender starts a unit only in a cycle in which its
+registered copy of ready is high, and then sends every beat of the unit. Valid marks each beat,
+gaps are allowed, and no beat is refused. Ready means nothing from the first beat of a unit to
+its last, and the sender looks at it again only for its next unit. The engine drops ready with
+the first beat of a unit. A superblock's ``pixel_in`` and ``edge_in`` units start together on
+``pixel_in_ready``, which ``edge_in_ready`` always equals, and their beats may interleave in any
+way. The engine resolves its own bank conflicts with small buffers of a few entries, never with
+ready.
+
+On a stop link the sender launches a beat only in a cycle in which its registered copy of ready
+is high, so each cycle of ready lets one beat go. The top's receiver counts the beats in flight
+and grants one engine at a time for a known number of beats, so it needs no queue for each
+partition (section 7). The engine drives ``pixel_out_last`` on the last beat of each unit,
+although the collector ends a unit by its beat count.
+
+``line_data`` has no ready. The engine requests a line-buffer word only when it has room for
+it, and words return in request order, at most 5 cycles after the macro takes the address.
+
+Neighbours are joined port to port, so a beat takes one cycle from one engine's output register
+to the other's input register. The closing link from ``u_engine3`` to ``u_engine0`` adds two
+register stages each way and holds no buffer, because ready is looked at only before a unit
+starts.
 
 3 Pixel stream
 ==============
@@ -263,7 +290,7 @@ Port                        Dir  Width  Side   Description
 core_clk                    in   1      south  at the middle of the edge
 core_rst_n                  in   1      south  synchronous, active low
 scan_enable, test_mode      in   1      south
-scan_in, scan_out           i/o  24     south  24 chains
+scan_in, scan_out           i/o  36     south  36 chains
 pixel_in_data               in   160    south  superblock beats in input order (section 3.1)
 pixel_in_valid, _ready      i/o  1      south
 edge_in_data                in   64     south  header beat, then 96 edge beats (section 5.2)
@@ -435,45 +462,55 @@ outcome, or with the statement that the order is free.
 
    * - Where
      - Outcome
-   * - Line-buffer column, write against read
-     - A write waits while the column's full/empty bit is set, and the write of word 26 sets
-       it. A read waits while the bit is clear, and the read of word 26 clears it. A read
-       therefore always returns the rows written by the superblock directly above.
-   * - Line-buffer column, several superblocks
-     - In frames under four superblocks wide, several superblocks of one column are in flight
-       on different engines. Their accesses to the column are granted in superblock order:
-       a request goes only when the oldest superblock still owing an access to that column is
-       the requester's own and owes that access. The rate then falls (Broom-LF
-       Specification, section 6.4) but the result is exact.
+   * - Line-buffer column
+     - Reads and writes of a column are ordered by its full/empty bit and by superblock
+       order, as the Broom-LF Specification, section 7, states. A read therefore always
+       returns the rows written by the superblock directly above, also in frames under four
+       superblocks wide, where several superblocks of one column are in flight on different
+       engines. The rate then falls (Broom-LF Specification, section 6.4) but the result is
+       exact.
    * - Line-buffer column, across frames
      - First-row superblocks only write, last-row ones only read, and one-row frames do
        neither, so all columns are empty at a frame boundary. A new frame's first write to a
        column waits for the last read of the previous frame.
    * - Line-buffer arbiter
-     - The four engines' reads and writes (eight request queues) share one macro access a
-       cycle, granted round robin among the requests allowed by the column bits. Reads are
-       not preferred over writes. Order between engines and between columns is free. Each
-       engine's read words return in request order.
+     - The four engines' reads and writes are eight requesters sharing one macro access a
+       cycle. One requester is granted a cycle, round robin among those whose column is
+       open, and a grant is one cycle of ready on that engine's ``line_request`` or
+       ``line_write`` port, for one word. Words granted, under way and arrived never exceed
+       the column's 27. Reads are not preferred over writes. Order between engines and
+       between columns is free. Each engine's read words return in request order.
    * - SRAM read and write of one word
      - The macros are single-port and takes one access a cycle, so a read and a write never
        reach one macro in the same cycle. In a write cycle the macro's read output carries
        the old word, which the design never uses. A read in any later cycle returns the new
        word, because the macro models replace the word on a write.
    * - Strip at a busy engine
-     - The engine takes the strip under the rule of section 2.2 and filters the shared edge as
-       soon as the first columns of the engine's superblock are in its buffer, even while it still
-       finishes its previous superblock. It returns the 96 beats in the order received. The
-       sender takes its right strip into the transpose buffer only after the return, so the
-       ring cannot deadlock.
+     - The engine raises ``strip_west_in_ready`` once its superblock is wholly in its buffer,
+       even while it still finishes its previous superblock. It takes the strip as one unit
+       (section 2.2), filters the shared edge and returns the 96 beats in the order received.
+       The sender takes its right strip into the transpose buffer only after the return, so
+       the ring cannot deadlock.
    * - Strip ring at row ends
      - A ``last_column`` superblock sends no strip and a ``first_column`` one waits for none,
        whatever engine they are on.
    * - Dispatcher
      - Superblock n goes to engine n mod 4, n counting from 0 after a core reset and going on
-       across frames. When that engine has no free buffer the dispatcher waits and
-       ``pixel_in_ready`` falls. No superblock overtakes another.
+       across frames. The dispatcher opens the superblock once its registered copy of that
+       engine's ready is high, and no sooner than 8 cycles after the last beat it sent to that
+       engine, so that the copy reflects that beat. It then streams the pixel and edge beats
+       without looking at ready, each at up to one beat a cycle. A header beat also waits for
+       room in the 16-entry superblock queues of the line buffer and the collector, which only
+       leaves a gap in the edge unit. While the next engine is not ready the dispatcher holds
+       the beat in its input register and ``pixel_in_ready`` falls. No superblock overtakes
+       another.
    * - Collector
-     - Units leave in superblock order, whatever order the engines finish in.
+     - Units leave in superblock order, whatever order the engines finish in. The collector
+       grants only the engine of the oldest unit, for exactly that unit's beats (344, 384 or
+       424, section 3.2), and each cycle of ready lets one beat go. It raises ready only while
+       its five-entry output queue has a slot for every beat under way, so a stall on
+       ``pixel_out_ready`` reaches the engine through ready. It turns to the next engine once
+       the last beat of the unit has arrived.
    * - Packet against a frame in flight
      - A packet is read only when a frame start looks for it. One that arrives during a frame
        waits in the stream behind that frame's mode info, and the frame in flight keeps the

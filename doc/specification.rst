@@ -9,8 +9,8 @@ Broom-LF is the AV1 in-loop deblocking filter of one decoder core. It takes reco
 superblocks of 64 x 64 luma pixels (10-bit samples, 4:2:0) on one port and the mode info of
 their 4x4 blocks on another, filters the edges that AV1 filters, and returns the pixels in
 input order. The block is closed on ASAP7 at 1.1 GHz under the long-life grade: SS, 0.63 V, 100
-C, 5% OCV and a 4% late aging derate on all cells and macros. It holds about 121,000 placed
-cells and 49 SRAM macros.
+C, 5% OCV and a 4% late aging derate on all cells and macros. It has 49 SRAM macros, and the
+plan estimates about 121,000 placed cells.
 
 The design has two levels. The top, ``broom_lf``, is the spine. It holds the mode-info path,
 the edge-mask generator, the level unit, the dispatcher and collector, the line buffer with its
@@ -151,10 +151,12 @@ mode_info_*    in         64      entropy_clk  configuration packets, superblock
 =============  =========  ======  ===========  ==============================================
 
 The partition's ports are grouped by prefix. Each partition port is registered at its pin on
-both sides of the boundary. The spine ports (``pixel_in``, ``edge_in``, ``pixel_out``,
-``line_request``, ``line_data``, ``line_write``) are on the south edge, the strip from and to
-the west neighbour on the west edge, and the strip to and from the east neighbour on the east
-edge.
+both sides of the boundary. The superblock and strip links carry whole units, which a receiver
+accepts only when it can take all their beats, and the output and line-buffer links stop beat
+by beat under the top's grants (Broom-LF Interface, section 2.2). The spine ports
+(``pixel_in``, ``edge_in``, ``pixel_out``, ``line_request``, ``line_data``, ``line_write``) are
+on the south edge, the strip from and to the west neighbour on the west edge, and the strip to
+and from the east neighbour on the east edge.
 
 4 Filtering rules
 =================
@@ -322,9 +324,8 @@ An engine handles a superblock in this order:
 
 1. Filter the vertical edges of the right strip (luma x = 56 and 60, chroma x = 28) and send
    the strip east (96 beats).
-2. When the west neighbour's strip has arrived and the superblock's first columns are in the
-   buffer, filter the shared vertical edge at x = 0 with the strip as the p side, and return
-   the strip west.
+2. Once the superblock is wholly in the buffer, take the west neighbour's strip, filter the
+   shared vertical edge at x = 0 with the strip as the p side, and return the strip west.
 3. Read the 27 line-buffer words of the rows above before the horizontal pass reaches row 0,
    unless the superblock is in the first row.
 4. Filter the remaining vertical edges strip by strip, and run the horizontal pass on each
@@ -343,8 +344,9 @@ strip arrives (not the first column) and whether one is sent (not the last colum
 
 Superblock n goes to engine n mod 4, counting from 0 after a core reset and going on across
 frames. Neighbours are joined port to port across their channel. The closing link from
-``u_engine3`` back to ``u_engine0`` runs west along the spine with two pipeline registers each
-way and its own buffering, so that each end sees the stop rule of a direct neighbour.
+``u_engine3`` back to ``u_engine0`` runs west along the spine with two register stages each way
+and no buffer. A strip moves as one unit, so the longer path delays it but never has to hold
+beats launched on a stale ready.
 
 With the strip sent after the whole vertical pass (about 2,120 cycles into a superblock) the
 engines would start about 2,250 cycles apart, which serializes them to 2.0 Gpixel/s. Sending
@@ -352,9 +354,9 @@ the right strip first, within about 150 cycles, leaves a gap of about 370 cycles
 neighbours, under the 850 needed (plan figures).
 
 The strip hop is 1 cycle between neighbours, from one engine's output register to the other's
-input register, and 3 cycles on the closing link, against 4 allowed. Frame widths that are not
-a multiple of four superblocks never stall the ring, because the last superblock of a row sends
-no strip and the first expects none.
+input register, and 3 cycles on the closing link. Frame widths that are not a multiple of four
+superblocks never stall the ring, because the last superblock of a row sends no strip and the
+first expects none.
 
 6.4 Throughput
 --------------
@@ -393,11 +395,14 @@ words, which leaves 88 words spare.
 
 Each column has a full/empty bit in the top. A write waits while the column is full and its
 word 26 sets the bit, a read waits while the column is empty and its word 26 clears it.
-Superblocks of the first row only write, those of the last row only read, and those of a frame
-one superblock high do neither, so all columns are empty at each frame boundary, and a frame
-that follows a narrow one can't overwrite rows that the narrow frame has not read yet. Accesses
-to one column are granted in superblock order, which matters in frames under four superblocks
-wide where several superblocks of a column are in flight at once.
+Besides the bit, accesses to a column are granted in superblock order. The top keeps the
+headers of dispatched superblocks in a queue of 16, and an engine's read or write of column c is
+granted only when its superblock is the oldest in the queue still owing column c an access.
+This matters only in frames under four superblocks wide, where several superblocks of a column
+are in flight at once. Superblocks of the first row only write, those of the last row only
+read, and those of a frame one superblock high do neither and take no queue entry. All columns
+are therefore empty at each frame boundary, and a frame that follows a narrow one can't
+overwrite rows that the narrow frame has not read yet.
 
 The arbiter serves the four engines' reads and writes round robin, one macro access a cycle,
 which the 54 accesses of a superblock use lightly (section 6.4). A read passes three registers
@@ -472,13 +477,13 @@ line_request (7 column + 5 word + valid, ready)            south   14
 line_data (240 + valid)                                    south   241
 line_write (7 column + 5 word + 240 + valid, ready)        south   254
 core_clk, core_rst_n, scan_enable, test_mode               south   4
-scan_in, scan_out (24 each)                                south   48
+scan_in, scan_out (36 each)                                south   72
 strip_west_in, strip_west_out (2 x (80 + valid, ready))    west    164
 strip_east_out, strip_east_in (2 x (80 + valid, ready))    east    164
 =========================================================  ======  =====
 
-The 957 south pins share about 198 um between the 5 um corner keep-outs, one every 0.207 um,
-alternating between M5 and M3, so each layer has a pin every 0.414 um. The 164 strip pins of
+The 981 south pins share about 198 um between the 5 um corner keep-outs, one every 0.202 um,
+alternating between M5 and M3, so each layer has a pin every 0.404 um. The 164 strip pins of
 each side stand 0.24 um apart on M4, a span of 163 x 0.24 = 39.1 um centred in the logic band.
 Each west pin is at the same height as its east partner, so the link between two neighbours
 crosses the channel straight.
@@ -514,7 +519,7 @@ pixel_in (160 + start, 4 frame, 20 size, valid, ready)      west    187
 mode_info (64 + valid, ready)                               west    66
 pixel_out (160 + start, 4 frame, valid, ready)              east    167
 clocks, resets, scan_enable, test_mode                      south   6
-scan_in, scan_out (112 each)                                south   224
+scan_in, scan_out (172 each)                                south   344
 ==========================================================  ======  =====
 
 The west pins stand within the spine. Pixels enter on the west and leave on the east, as the
@@ -581,19 +586,19 @@ x 1.5 = 12 mW in each partition and 13 x 2.5 + 4 x 0.6 = 34.9 mW at the top, or 
 ---------
 
 All flops except the synchronizers are scan flops, inserted after synthesis. Chains are
-stitched by location with at most about 600 flops each, one clock domain a chain, and never end
+stitched by location with fewer than 600 flops each, one clock domain a chain, and never end
 on a synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with their test
 enable on ``test_mode``. The chains per level are listed below.
 
 =====================  ======  ===============  ====================================
 Chains                 Count   Top port bits    Capacity at 600 flops
 =====================  ======  ===============  ====================================
-each lf_engine         24      24k .. 24k + 23  14,400 (about 7,900 fixed flops)
-top, core_clk          12      96 .. 107        7,200
-top, entropy_clk       4       108 .. 111       2,400 (about 1,100 flops)
+each lf_engine         36      36k .. 36k + 35  21,600 (about 7,900 fixed flops)
+top, core_clk          24      144 .. 167       14,400
+top, entropy_clk       4       168 .. 171       2,400 (about 1,100 flops)
 =====================  ======  ===============  ====================================
 
-The partitions' chains come out to the top's ports directly, 4 x 24 + 12 + 4 = 112 chains. The
+The partitions' chains come out to the top's ports directly, 4 x 36 + 24 + 4 = 172 chains. The
 entropy domain holds the input register (65 flops), the FIFO's 16 x 64 = 1,024 storage flops
 and its write pointer.
 
