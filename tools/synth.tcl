@@ -38,9 +38,9 @@ foreach macro $::env(MACROS) {
 # Cells
 # ----------------------------------------------------------------------------
 
-# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops and clock gates come
-# only from the scan swap and the RTL wrappers. The fractional drives are
-# kept out for pin access, as in the platform's own setup.
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops come only from the
+# scan swap. The fractional drives are kept out for pin access, as in the
+# platform's own setup.
 set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* SDF* DHL* DLL*
     *x1p*_ASAP7* *xp*_ASAP7*
@@ -62,6 +62,14 @@ set_design_rules -same_polarity -keep_cells
 
 # The transpose buffer is 5,120 bits of flops by design
 set_memory_limit 16384
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Enables become ICG cells. Their SE pins are tied low here and go to
+# test_mode in the scan swap, so gated registers shift in scan mode.
+set_clock_gating -min_bits 4
 
 # ----------------------------------------------------------------------------
 # Sources

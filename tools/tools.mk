@@ -22,8 +22,26 @@ SYNTH_VERSION    := $(shell gatesyn --version 2>/dev/null)
 LAYOUT           := laypnr -threads $(THREADS) -no_splash -no_init -exit
 LAYOUT_VERSION   := $(shell laypnr -version 2>/dev/null)
 
+# Options of the tree builder beyond OpenROAD's. The limit on skew keeps
+# port registers near the mean arrival, which sign-off holds to 30 ps on
+# this kit.
+CLOCK_TREE_OPTIONS := -max_skew 40
+
+# The trunk's layers as net rules
+TRUNK_ROUTING    := tools/trunk_routing.tcl
+
 # ----------------------------------------------------------------------------
-# Environment of the synthesis script
+# Open tools
 # ----------------------------------------------------------------------------
 
-synth_env = THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+# GDS merge and layout pictures
+KLAYOUT          := klayout
+KLAYOUT_VERSION  := $(shell klayout -v 2>/dev/null)
+PICTURE          := openroad -no_splash -no_init -exit
+
+# ----------------------------------------------------------------------------
+# Environment of the scripts
+# ----------------------------------------------------------------------------
+
+synth_env  = THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+layout_env = CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' TRUNK_ROUTING=$(TRUNK_ROUTING)
