@@ -96,45 +96,100 @@ STAGES := 2_1_floorplan:floorplan: \
           2_floorplan:scan_swap:2_3_pdn \
           3_1_global:global_place:2_floorplan \
           3_2_scan:scan_stitch:3_1_global \
-          3_place:detail_place:3_2_scan
+          3_place:detail_place:3_2_scan \
+          4_cts:clock_tree:3_place \
+          5_1_grt:global_route:4_cts \
+          5_2_route:detail_route:5_1_grt \
+          5_3_fill:fill:5_2_route \
+          6_1_eco:eco:5_3_fill \
+          6_final:final:6_1_eco
 
-LAYOUT_SHARED = flow/load.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) tools/tools.mk
+# From the clock tree on, repair sees the slow and the fast corner at once
+REPAIR_STAGES  := 4_cts 5_1_grt 5_2_route 5_3_fill 6_1_eco 6_final
+REPAIR_CORNERS := SS FF
+
+LAYOUT_SHARED = flow/load.tcl flow/report.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) \
+    tools/tools.mk $(TRUNK_ROUTING)
 
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,FROM)
 define layout_stage
 $(eval $(call stamp,$(1),$(2),flow/$(3).tcl $(call LAYOUT_SHARED,$(1)) \
-    $(if $(4),$(BUILD)/$(1)/stamps/$(4),$(BUILD)/$(1)/stamps/1_synth $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/stamps/abstract)),$(LAYOUT_VERSION)))
+    $(if $(4),$(BUILD)/$(1)/stamps/$(4),$(BUILD)/$(1)/stamps/1_synth $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/stamps/abstract)),$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(if $(4),$(BUILD)/$(1)/$(4).odb,$(BUILD)/$(1)/1_synth.v $(if $(BLOCK_LEFS_$(1)),$(ABSTRACT)))
-	@$$(call run,$(1),$(2),env $$(call level_env,$(1)) $(if $(4),START_DB=$(BUILD)/$(1)/$(4).odb) \
-	    $(LAYOUT) flow/$(3).tcl)
+	@$$(call run,$(1),$(2),env $$(call level_env,$(1)) $$(layout_env) $(if $(4),START_DB=$(BUILD)/$(1)/$(4).odb) \
+	    $(if $(filter $(2),$(REPAIR_STAGES)),CORNERS='$(REPAIR_CORNERS)') $(LAYOUT) flow/$(3).tcl)
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage)))))))
 
-$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/3_place.odb))
-.PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place)
+# One target a stage and level, such as lf_engine-route
+STAGE_TARGETS := floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt route:5_2_route \
+                 fill:5_3_fill eco:6_1_eco final:6_final
+
+$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS), \
+    $(eval $(level)-$(word 1,$(subst :, ,$(target))): $(BUILD)/$(level)/$(word 2,$(subst :, ,$(target))).odb) \
+    $(eval .PHONY: $(level)-$(word 1,$(subst :, ,$(target))))))
 
 synth:     $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place:     $(foreach level,$(LEVELS),$(level)-place)
-.PHONY: synth floorplan place
+route:     $(foreach level,$(LEVELS),$(level)-route)
+.PHONY: synth floorplan place route
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEF_KIT  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+GDS_KIT  := $(foreach tag,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# The fakeram macros have no layout in the kit and stay black boxes. The
+# top takes the partition's own GDS.
+define gds
+$(eval $(call stamp,$(1),gds,flow/gds_merge.py $(BUILD)/$(1)/stamps/6_final,$(KLAYOUT_VERSION)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds | $(BUILD)/$(1)/6_final.odb $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/final.gds)
+	@$$(call run,$(1),gds,$(KLAYOUT) -zz -r flow/gds_merge.py \
+	    -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$(BUILD)/$(1)/final.gds -rd top=$(1) \
+	    -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd black_box='^fakeram' \
+	    -rd lef_files='$(abspath $(LEF_KIT)) $(foreach macro,$(MACROS_$(1)),$(PLATFORM)/lef/$(macro).lef) $(abspath $(BLOCK_LEFS_$(1)))' \
+	    -rd gds_files='$(GDS_KIT)' -rd block_gds='$(if $(BLOCK_LEFS_$(1)),$(abspath $(BUILD)/lf_engine/final.gds))')
+
+$(1)-gds: $(BUILD)/$(1)/final.gds
+.PHONY: $(1)-gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds,$(level))))
+gds: $(foreach level,$(LEVELS),$(level)-gds)
+.PHONY: gds
 
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,lf_engine,abstract,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/3_place,$(LAYOUT_VERSION)))
+# Written from the final database and its parasitics, one corner a session
+$(eval $(call stamp,lf_engine,abstract,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/6_final,$(LAYOUT_VERSION)))
 
-$(ABSTRACT) &: $(BUILD)/lf_engine/stamps/abstract | $(BUILD)/lf_engine/3_place.odb
-	@$(call run,lf_engine,abstract_SS,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/3_place.odb \
+$(ABSTRACT) &: $(BUILD)/lf_engine/stamps/abstract | $(BUILD)/lf_engine/6_final.odb
+	@$(call run,lf_engine,abstract_SS,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/6_final.odb \
 	    CORNER=SS $(LAYOUT) flow/abstract.tcl)
-	@$(call run,lf_engine,abstract_FF,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/3_place.odb \
+	@$(call run,lf_engine,abstract_FF,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/6_final.odb \
 	    CORNER=FF $(LAYOUT) flow/abstract.tcl)
 
 lf_engine-abstract: $(ABSTRACT)
 .PHONY: lf_engine-abstract
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, parasitics and constraints of each level, and the
+# partition's LEF and Liberty
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/final.gds $(if $(filter lf_engine,$(level)),$(ABSTRACT))))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+.PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -150,9 +205,14 @@ check-$(1): | $(BUILD)/$(1)/3_place.odb
 picture-$(1): | $(BUILD)/$(1)/3_place.odb
 	@$$(call run,$(1),picture,env MACROS='$(MACROS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
 	    IMAGE_DEF=$(BUILD)/$(1)/3_place.def IMAGE_FILE=$(BUILD)/$(1)/3_place.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -no_init -exit flow/image.tcl)
+	    $(PICTURE) flow/image.tcl)
 
-.PHONY: check-$(1) picture-$(1)
+picture-routed-$(1): | $(BUILD)/$(1)/6_final.odb
+	@$$(call run,$(1),picture_routed,env MACROS='$(MACROS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' \
+	    IMAGE_DEF=$(BUILD)/$(1)/final.def IMAGE_FILE=$(BUILD)/$(1)/final.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE) flow/image.tcl)
+
+.PHONY: check-$(1) picture-$(1) picture-routed-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call checks,$(level))))
@@ -162,3 +222,25 @@ check-floorplan: $(foreach level,$(LEVELS),check-$(level))
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Mutants join the functional checks once the top-level testbench passes
+CI_MUTANTS ?= 0
+
+ci:
+	@CI_MUTANTS=$(CI_MUTANTS) ENGINE_RTL='$(RTL_lf_engine)' bash checks/ci.sh
+
+# Placed level against its constraints, macros and supplies
+sanity-%: | $(BUILD)/%/3_place.odb
+	@$(call run,$*,flow_sanity,env $(call level_env,$*) START_DB=$(BUILD)/$*/3_place.odb \
+	    $(LAYOUT) checks/flow_sanity.tcl)
+	@grep -h '^Sanity' $(BUILD)/$*/logs/flow_sanity.log
+
+# Scan-stitched placed netlist against the RTL
+equivalence-%: | $(BUILD)/%/3_place.odb
+	@RTL_FILES='$(RTL_$*)' MACROS='$(MACROS_$*)' bash tools/equivalence.sh $* $(BUILD)/$*/3_place.v $(BUILD)/$*/1_stages
+
+.PHONY: ci

@@ -7,9 +7,10 @@
 # would count the clock port's driver into every arc. One corner is loaded
 # a session, so the fast view keeps its own clock-to-output times.
 set ::env(BOUNDARY_VIEWS) 1
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
-estimate_parasitics -placement
+read_spef $results/$design.spef
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 
 if {$corner eq "SS"} {

@@ -10,24 +10,33 @@ set design   $::env(DESIGN)
 set block    $::env(BLOCK_DIR)
 
 # ----------------------------------------------------------------------------
-# Liberty of one corner
+# Liberty of each corner
 # ----------------------------------------------------------------------------
 
 # SS at 0.63 V and 100 C by default, FF for the fast views. Only the
-# dates in the kit's file names differ between groups.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+# dates in the kit's file names differ between groups. Timing repair
+# loads both corners at once (CORNERS), each with its own libraries.
+set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner  [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach view_corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${view_corner}_nldm_220123.lib
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view_corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${view_corner}_nldm_211120.lib.gz
+        }
     }
-}
-foreach macro $::env(MACROS) {
-    read_liberty $lib_dir/$macro.lib
-}
-foreach view $::env(BLOCK_LIBS) {
-    read_liberty [format $view $corner]
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scene $lib_dir/$macro.lib
+    }
+    foreach view $::env(BLOCK_LIBS) {
+        read_liberty {*}$scene [format $view $view_corner]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -56,7 +65,16 @@ if {[info exists ::env(START_DB)]} {
 # Constraints and wires
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(SDC_FILE)
+# Behind the tree the port delays count from the registers' mean clock
+# arrival, which moves with the parasitics, so a stage reads the
+# constraints again once its wires are estimated or extracted.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
 source $platform/setRC.tcl
 source $block/settings.tcl
 
@@ -70,3 +88,7 @@ set_dont_use {
     DFF* SDF* ICG* DHL* DLL*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
+
+# The delay cells are freed for hold repair, which then needs about a
+# third fewer cells on the scan paths between gated branches.
+unset_dont_use {HB*xp67_ASAP7*}

@@ -32,5 +32,42 @@ foreach inst [$block_db getInsts] {
 }
 puts "Scan swap: $swapped flops"
 
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the SE pin of every inferred gate low. On test_mode the
+# gate stays open, so its registers shift and the shift mode times them.
+set test_mode [[$block_db findBTerm test_mode] getNet]
+set opened 0
+set ties {}
+foreach inst [$block_db getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $test_mode} continue
+    if {$net ne "NULL"} {
+        $pin disconnect
+        lappend ties $net
+    }
+    $pin connect $test_mode
+    incr opened
+}
+
+# Tie cells left with no load go
+foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { lappend drivers [$pin getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    odb::dbNet_destroy $net
+}
+puts "Scan swap: $opened clock gates opened by test_mode"
+
 write_db $results/2_floorplan.odb
 write_def $results/2_floorplan.def

@@ -165,10 +165,19 @@ side_pins [port_names {pixel_in_* mode_info_*}] 0
 side_pins [port_names {pixel_out_*}] $die_w
 
 # South edge: each partition's chains under it, the top's own chains
-# between, entropy pins west by the mode-info path, core_clk in the middle
-set south [concat [port_names {entropy_clk entropy_rst_n}] [scan_pins 108 4] \
-    [scan_pins 0 24] [scan_pins 96 6] [scan_pins 24 24] \
-    [scan_pins 48 24] [scan_pins 102 6] [scan_pins 72 24] \
+# between, entropy pins west by the mode-info path, core_clk in the middle.
+# The partitions' chains fill the scan ports below the top's first chain.
+lassign [lindex $scan_chains 0] - core_first core_count
+lassign [lindex $scan_chains 1] - entropy_first entropy_count
+set per_partition [expr {$core_first / [llength $partitions]}]
+set core_half     [expr {$core_count / 2}]
+set south [concat [port_names {entropy_clk entropy_rst_n}] [scan_pins $entropy_first $entropy_count] \
+    [scan_pins 0 $per_partition] \
+    [scan_pins $core_first $core_half] \
+    [scan_pins $per_partition $per_partition] \
+    [scan_pins [expr {2 * $per_partition}] $per_partition] \
+    [scan_pins [expr {$core_first + $core_half}] [expr {$core_count - $core_half}]] \
+    [scan_pins [expr {3 * $per_partition}] $per_partition] \
     [port_names {core_rst_n scan_enable test_mode}]]
 set south [linsert $south [expr {[llength $south] / 2}] core_clk]
 set span_x0 [expr {$core_left + $pin_corner_keep}]

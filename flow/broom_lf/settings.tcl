@@ -27,7 +27,7 @@ set pin_channel_least 6.0
 set pin_layer_south   M5
 set pin_layer_side    M4
 set pin_corner_keep   5.0
-set pin_side_pitch    0.240
+set pin_side_pitch    0.144     ;# three M4 tracks, so 253 west pins fit the 37 um logic band
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -35,6 +35,11 @@ set pin_side_pitch    0.240
 
 set min_routing_layer M2
 set max_routing_layer M7
+set route_adjustment  0.25      ;# global routing capacity held back on each layer
+set filler_masters    {
+    DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -57,10 +62,10 @@ set strap_pitch_m7    10.8
 # Scan
 # ----------------------------------------------------------------------------
 
-# The partitions' own chains pass through to scan ports 0 to 95
+# The partitions' own chains pass through to scan ports 0 to 143
 set scan_chains {
-    {core_clk    96 12}
-    {entropy_clk 108 4}
+    {core_clk    144 24}
+    {entropy_clk 168 4}
 }
 set scan_chain_limit  600
 
@@ -69,6 +74,30 @@ set scan_chain_limit  600
 # ----------------------------------------------------------------------------
 
 set place_density     0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk climbs from the south pin to M7 and runs east and west on M6
+# along the logic band. The partitions' clock pins are sinks whose
+# insertion delay comes from their timing views.
+set clock_trunk_layers  M6-M7
+set clock_wire_layer    M6
+set clock_root_buffer   BUFx16f_ASAP7_75t_R
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_leaf_size     24
+set clock_leaf_diameter 30
+set macro_clock_buffer  BUFx16f_ASAP7_75t_R
+set macro_lead_target   60      ;# ps, macro clock ahead of its drivers
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin        10      ;# ps
+set slew_margin         10      ;# percent of each slew limit kept in hand
+set hold_margin         6       ;# ps
 
 # ----------------------------------------------------------------------------
 # Floorplan checks

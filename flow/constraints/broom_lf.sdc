@@ -61,9 +61,11 @@ source [file join [file dirname [info script]] grade.tcl]
 set pixel_inputs  [get_ports {pixel_in_data[*] pixel_in_start pixel_in_frame[*] pixel_in_size[*] pixel_in_valid pixel_out_ready}]
 set pixel_outputs [get_ports {pixel_in_ready pixel_out_data[*] pixel_out_start pixel_out_frame[*] pixel_out_valid}]
 
+# Scan bits 0 to 167 are the partitions' chains and the top's core-domain
+# chains, 168 to 171 the entropy-domain chains.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 108} {incr chain} {
+for {set chain 0} {$chain < 168} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -103,7 +105,7 @@ set mode_info_outputs [get_ports mode_info_ready]
 
 set entropy_scan_in  {}
 set entropy_scan_out {}
-for {set chain 108} {$chain < 112} {incr chain} {
+for {set chain 168} {$chain < 172} {incr chain} {
   lappend entropy_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend entropy_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -127,6 +129,15 @@ set_output_delay {*}$entropy_outside -min 0                 $entropy_scan_out
 
 set_input_delay {*}$entropy_outside -max $entropy_scan_max -add_delay $scan_controls
 set_input_delay {*}$entropy_outside -min 0                 -add_delay $scan_controls
+
+# Static scan controls in the flow
+# scan_enable and test_mode never change within a functional cycle. Sign-off
+# holds them by case analysis in func and times them at 10 ns in shift, so the
+# flow checks only their hold and does not buffer their 12,000-pin trees for a
+# 909 ps setup that no mode has.
+if {$timing_mode eq "flow"} {
+  set_false_path -setup -from $scan_controls
+}
 
 # ============================================================================
 # Asynchronous resets

@@ -44,7 +44,7 @@ set tap [$db findMaster $tap_master]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * [ord::dbu_to_microns [$tap getHeight]]}]
 set tap_count 0
 for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $tap_count * $tap_area + $macro_area) / $utilization}]
+    set core_area [expr {($cell_area * $cell_growth + $tap_count * $tap_area + $macro_area) / $utilization}]
     set core_w [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_w]
     set core_h [snap [expr {$core_area / $core_w}] $row_h]
     set rows [expr {round($core_h / $row_h)}]

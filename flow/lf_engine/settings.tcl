@@ -7,7 +7,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization       0.56      ;# cells, taps and macros over the core
+set utilization       0.56      ;# cells, taps and macros over the routed core
+set cell_growth       1.43      ;# routed over synthesized cell area, routed run of 01:24
 set aspect_ratio      1.5       ;# core width over height
 set core_margin       1.08      ;# die edge to core, 20 sites or 4 rows
 set macro_master      fakeram_256x128
@@ -32,6 +33,11 @@ set pin_side_pitch    0.240     ;# strip pins, five M4 tracks
 
 set min_routing_layer M2
 set max_routing_layer M6
+set route_adjustment  0.25      ;# global routing capacity held back on each layer
+set filler_masters    {
+    DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -55,7 +61,7 @@ set strap_pitch_m6    5.4
 
 # clock port, first scan port bit, chain count
 set scan_chains {
-    {core_clk 0 24}
+    {core_clk 0 36}
 }
 set scan_chain_limit  600
 
@@ -66,11 +72,40 @@ set scan_chain_limit  600
 set place_density     0.62
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Nets that reach no clock pin form the trunk, which global routing keeps
+# to M5 and M6. Estimates use M5, which has 19 ohm/um against the
+# platform's 51 for clock wires.
+set clock_trunk_layers  M5-M6
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12f_ASAP7_75t_R
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_leaf_size     24
+set clock_leaf_diameter 30
+set macro_clock_buffer  BUFx16f_ASAP7_75t_R
+
+# Each macro's clock gate taps the tree above the leaf buffer nearest to
+# it, high enough that the macro is clocked this far ahead of the
+# registers that drive it.
+set macro_lead_target   60      ;# ps
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin        10      ;# ps
+set slew_margin         10      ;# percent of each slew limit kept in hand
+set hold_margin         6       ;# ps, flat timing reads block hold a little worse
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
-# Sized at 56% from the netlist, so repair at placement may add some points
-set utilization_window {0.53 0.63}
+# Sized for 56% after routing, so placement sits below it by the tree and
+# the hold buffers still to come
+set utilization_window {0.46 0.58}
 set clock_pin_offset  5.0       ;# core_clk from the middle of the south edge
 set paired_masters    {fakeram_256x128}
 set pin_sides {

@@ -1,0 +1,62 @@
+# ============================================================================
+# flat_load.tcl
+# Both levels' routed netlists and parasitics, read flat
+# ============================================================================
+
+# Read once a session, so that the timing and the clock checks can share it
+if {[info exists ::flat_loaded]} return
+set ::flat_loaded 1
+
+set level     $::env(LEVEL)
+set corner    $::env(CORNER)
+set partition lf_engine
+set build     [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+}
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram_256x64} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# The partition's Liberty view is not read, so each u_engine links to its
+# routed netlist and gets that netlist's parasitics under its own path.
+read_verilog $build/$partition/final.v
+if {$level ne $partition} {
+    read_verilog $build/$level/final.v
+}
+link_design $level
+
+read_spef $build/$level/$level.spef
+set engines [get_cells -quiet u_engine*]
+if {$level ne $partition} {
+    if {[llength $engines] != 4} { error "flat_load: [llength $engines] partitions in $level" }
+    foreach engine $engines {
+        read_spef -path [get_full_name $engine] $build/$partition/$partition.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode and corner
+# ----------------------------------------------------------------------------
+
+# The project's SDC takes the mode and the corner's role from sign-off's
+# variables. The fast corner is timed fresh, without aging.
+set ::SIGNOFF_MODE      $::env(MODE)
+set ::SIGNOFF_ROLE      [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::clock_tree_built  1
+read_sdc flow/constraints/$level.sdc
+set_propagated_clock [all_clocks]

@@ -1,0 +1,186 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock tree, macro clock taps and timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set block_db [ord::get_db_block]
+
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -clock $clock_trunk_layers
+
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# The gate beside each macro's clock pin is taken off the tree while it is
+# built, because the builder would balance it against the registers on a
+# macro tree of its own. It is tapped back once the tree stands.
+set macro_gates {}
+foreach inst [$block_db getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    foreach pin [$gated getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+            [$inst findITerm CLK] disconnect
+            dict set macro_gates $inst $pin
+            break
+        }
+    }
+}
+puts "Clock tree: [dict size $macro_gates] macro clock gates held out"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
+    {*}$tree_options
+
+# ----------------------------------------------------------------------------
+# Macro clock drivers
+# ----------------------------------------------------------------------------
+
+# A 25 fF macro clock pin takes over 80 ps of slew from any ICG at SS, so a
+# strong buffer beside the pin drives it behind the gate.
+dict for {gate macro_pin} $macro_gates {
+    set box  [$macro_pin getBBox]
+    set x    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [string map {\\ "" [ _ ] "" . _} [[$macro_pin getInst] getName]]
+    insert_buffer -buffer_cell $macro_clock_buffer -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
+        -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
+}
+
+# ----------------------------------------------------------------------------
+# Macro taps
+# ----------------------------------------------------------------------------
+
+# Leaf buffers drive register clock pins straight from the tree of a port,
+# with no gate between. Each macro gate first takes the input net of the
+# nearest one, and climbs the tree until the macro is clocked far enough
+# ahead of the registers that drive its inputs.
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getInst] }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { return [$pin getNet] }
+    }
+    return NULL
+}
+
+proc is_tree_buffer {inst} {
+    expr {$inst ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]}
+}
+
+proc on_port_tree {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver [driver_of $net]
+        if {![is_tree_buffer $driver]} { return 0 }
+        set net [input_net $driver]
+    }
+    return 0
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set leaves {}
+foreach inst [$block_db getInsts] {
+    if {![is_tree_buffer $inst]} continue
+    set output NULL
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { set output [$pin getNet] }
+    }
+    if {$output eq "NULL"} continue
+    foreach pin [$output getITerms] {
+        if {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$pin getInst] getMaster] getName]]} {
+            if {[on_port_tree [input_net $inst]]} { lappend leaves $inst }
+            break
+        }
+    }
+}
+puts "Clock tree: [llength $leaves] leaf buffers on the port tree"
+
+estimate_parasitics -placement
+set tap_corner [lindex $corners 0]
+dict for {gate macro_pin} $macro_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest NULL
+    set best 1e30
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best} { set best $distance; set nearest $leaf }
+    }
+    if {$nearest eq "NULL"} { error "clock tree: no leaf buffer for [$gate getName]" }
+
+    # Registers that drive the macro's address
+    set macro_name [[$macro_pin getInst] getName]
+    set drivers {}
+    foreach start [get_fanin -to [get_pins $macro_name/addr_in*] -startpoints_only -flat] {
+        if {![string match */CLK [get_full_name $start]]} continue
+        set arrival [pin_arrival $start $tap_corner]
+        if {$arrival ne ""} { lappend drivers $arrival }
+    }
+    set driver_mean [expr {[llength $drivers] ? [tcl::mathop::+ {*}$drivers] / [llength $drivers] : 0.0}]
+
+    set tap [input_net $nearest]
+    set clock_pin [$gate findITerm CLK]
+    for {set level 1} {1} {incr level} {
+        $clock_pin connect $tap
+        estimate_parasitics -placement
+        set lead [expr {$driver_mean - [pin_arrival [get_pins [pin_name $macro_pin]] $tap_corner]}]
+        set upper [driver_of $tap]
+        if {$lead >= $macro_lead_target || ![is_tree_buffer $upper] || [input_net $upper] eq "NULL"} break
+        $clock_pin disconnect
+        set tap [input_net $upper]
+    }
+    puts [format "Clock tree: %s taps %s, %d levels above its leaf, %.1f ps ahead of %d drivers at %s" \
+        [$gate getName] [$tap getName] $level $lead [llength $drivers] $tap_corner]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+report_stage_clocks tree
+report_stage_timing tree
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+set before [llength [$block_db getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "Clock tree: hold repair added [expr {[llength [$block_db getInsts]] - $before}] cells"
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+read_constraints
+report_design_area
+report_stage_clocks cts
+report_stage_timing cts
+
+write_db $results/4_cts.odb
