@@ -268,11 +268,15 @@ def _random_frames(rng, sizes, first_number, **record_options):
 
 def case_random_sizes(folder):
     rng = random.Random(1003)
-    sizes = []
-    for _ in range(3):
-        width8 = rng.choice([w for w in range(9, 41) if w % 8])
-        height8 = rng.choice([h for h in range(9, 33) if h % 8])
-        sizes.append((8 * width8, 8 * height8))
+
+    # The first two frames are one superblock wide, so the second frame's first
+    # superblock has to wait with its line-buffer write until the first frame's last
+    # row has read that column.
+    sizes = [(8 * rng.randint(1, 7), 8 * rng.randint(17, 23)),
+             (8 * rng.randint(1, 7), 8 * rng.randint(9, 31))]
+    width8 = rng.choice([w for w in range(9, 41) if w % 8])
+    height8 = rng.choice([h for h in range(9, 33) if h % 8])
+    sizes.append((8 * width8, 8 * height8))
     frames, mode_info = _random_frames(rng, sizes, 6)
     return write_ordinary(folder, frames, mode_info, ["paired"] * 3)
 
@@ -413,24 +417,35 @@ def case_unpaired(folder):
     return write_ordinary(folder, order, beats, outcomes)
 
 
+# Reset points: output beats seen before each reset, and beats of F+1's mode info that
+# the core reset run sends ahead of its reset
+CORE_RESET_AFTER_OUT    = 750
+CORE_RESET_EARLY_BEATS  = 2
+ENTROPY_RESET_AFTER_OUT = 200
+
+
 def case_core_reset(folder):
     rng = random.Random(1011)
     first = 5
-    frames = [new_frame(rng, first + k, 128, 128) for k in range(3)]
-    configs = [random_config(rng, frame.number, 16, 16) for frame in frames]
+    frames = [new_frame(rng, first, 256, 128)] + [new_frame(rng, first + k, 128, 128) for k in (1, 2)]
+    configs = [random_config(rng, frame.number, frame.width8, frame.height8) for frame in frames]
     streams = [superblock_streams(frame, lambda sx, sy: random_records(rng)) for frame in frames]
 
-    # Phase 1: frame F complete, P(F+1) and 12 beats of F+1's mode info
+    # Phase 1: frame F complete, P(F+1) and the first beats of F+1's mode info
     phase1_in = all_in(frames[:2])
     phase1_mi = model.packet_beats(configs[0]) + streams[0]
-    phase1_mi += model.packet_beats(configs[1]) + streams[1][:12]
+    phase1_mi += model.packet_beats(configs[1]) + streams[1][:CORE_RESET_EARLY_BEATS]
     phase1_results = run_checked(frames[:1], phase1_mi, ["paired"])
     phase1_out = all_out(phase1_results)
     reset_after_in = frames[0].superblocks * model.SUPERBLOCK_BEATS + 16
 
+    # The reset falls in the third output unit, while the first engine merges the strip
+    # returned for its second superblock
+    reset_after_out = CORE_RESET_AFTER_OUT
+
     # Phase 2: F+1 again without its packet, then F+2
     phase2_in = all_in(frames[1:])
-    phase2_mi = streams[1][12:] + model.packet_beats(configs[2]) + streams[2]
+    phase2_mi = streams[1][CORE_RESET_EARLY_BEATS:] + model.packet_beats(configs[2]) + streams[2]
     phase2_results = run_checked(frames[1:], phase2_mi, ["ahead", "paired"])
     phase2_out = all_out(phase2_results)
 
@@ -441,14 +456,14 @@ def case_core_reset(folder):
     write_mode_info(os.path.join(folder, "phase2_mode_info.hex"), phase2_mi)
     write_pixel_out(os.path.join(folder, "phase2_pixel_out.hex"), phase2_out)
     counts = [len(phase1_in), len(phase1_mi), len(phase1_out),
-              len(phase2_in), len(phase2_mi), len(phase2_out), reset_after_in]
+              len(phase2_in), len(phase2_mi), len(phase2_out), reset_after_in, reset_after_out]
     write_counts(os.path.join(folder, "counts.hex"), counts)
     return counts
 
 
 def case_entropy_reset(folder):
     rng = random.Random(1012)
-    frames = [new_frame(rng, 8, 192, 128), new_frame(rng, 9, 128, 128), new_frame(rng, 10, 128, 128)]
+    frames = [new_frame(rng, 8, 320, 128), new_frame(rng, 9, 128, 128), new_frame(rng, 10, 128, 128)]
     configs = [random_config(rng, frame.number, frame.width8, frame.height8) for frame in frames]
     mode_info = [frame_mode_info(frame, config, lambda sx, sy: random_records(rng))
                  for frame, config in zip(frames, configs)]
@@ -456,6 +471,7 @@ def case_entropy_reset(folder):
     phase2_mi = mode_info[1] + mode_info[2]
     superblocks = frames[0].superblocks
     reset_after_in = 2 * model.SUPERBLOCK_BEATS
+    reset_after_out = ENTROPY_RESET_AFTER_OUT
 
     pixel_in = all_in(frames)
     later = run_checked(frames[1:], phase2_mi, ["paired", "paired"])
@@ -472,7 +488,7 @@ def case_entropy_reset(folder):
     write_mode_info(os.path.join(folder, "phase2_mode_info.hex"), phase2_mi)
     write_pixel_out(os.path.join(folder, "pixel_out.hex"), pixel_out)
     counts = [len(pixel_in), len(phase1_mi), len(phase2_mi), len(pixel_out),
-              superblocks, first_beats, reset_after_in]
+              superblocks, first_beats, reset_after_in, reset_after_out]
     write_counts(os.path.join(folder, "counts.hex"), counts)
     return counts
 

@@ -18,6 +18,7 @@ module broom_lf_tb;
   localparam int  MAX_VARIANTS         = 64;
   localparam int  MAX_UNITS            = 1024;
   localparam int  MAX_COUNTS           = 16;
+  localparam int  SCAN_BITS            = broom_lf_pkg::SCAN_CHAINS;
 
   localparam real ENTROPY_PERIOD_NS    = 1.25;
   localparam real ENTROPY_PHASE_NS     = 0.31;
@@ -25,8 +26,9 @@ module broom_lf_tb;
   localparam int  DRAIN_CYCLES         = 1000;
   localparam int  PROGRESS_CYCLES      = 20000;
   localparam int  CYCLES_PER_SB        = 5000;
-  localparam int  STALL_CYCLES         = 2500;
+  localparam int  STALL_CYCLES         = 6000;
   localparam int  STALL_EVERY_BEATS    = 1500;
+  localparam int  BURST_CYCLES         = 1200;
 
   // ==========================================================================
   // DUT
@@ -56,8 +58,8 @@ module broom_lf_tb;
 
   logic         scan_enable     = 1'b0;
   logic         test_mode       = 1'b0;
-  logic [111:0] scan_in         = '0;
-  logic [111:0] scan_out;
+  logic [SCAN_BITS-1:0] scan_in = '0;
+  logic [SCAN_BITS-1:0] scan_out;
 
   broom_lf dut (
     .core_clk        (core_clk),
@@ -572,6 +574,7 @@ module broom_lf_tb;
   initial begin
     int unsigned  random_state;
     int           stall;
+    int           burst;
     int           next_stall_beat;
     bit           held;
     logic [167:0] held_beat;
@@ -583,6 +586,7 @@ module broom_lf_tb;
     wait (setup_done);
     random_state    = 32'h5eed_0001 ^ seed;
     stall           = 0;
+    burst           = 0;
     next_stall_beat = STALL_EVERY_BEATS / 3;
     held            = 1'b0;
     forever begin
@@ -664,6 +668,8 @@ module broom_lf_tb;
       end else if (!stress || draining) begin
         pixel_out_ready = 1'b1;
       end else begin
+        // A long stall lets every engine fill both buffers, and the full-rate burst
+        // after it drains them back to back.
         if (stall == 0 && out_next >= next_stall_beat) begin
           stall            = STALL_CYCLES;
           next_stall_beat += STALL_EVERY_BEATS;
@@ -671,6 +677,12 @@ module broom_lf_tb;
         if (stall > 0) begin
           stall--;
           pixel_out_ready = 1'b0;
+          if (stall == 0) begin
+            burst = BURST_CYCLES;
+          end
+        end else if (burst > 0) begin
+          burst--;
+          pixel_out_ready = 1'b1;
         end else begin
           pixel_out_ready = (next_random(random_state) % 2) != 0;
         end
@@ -829,6 +841,7 @@ module broom_lf_tb;
     int mode_beats;
     int out_beats;
     int after_in;
+    int after_out;
     int wait_cycles;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -854,9 +867,10 @@ module broom_lf_tb;
     phase1_out  = 0;
     phase2_unit = 0;
     after_in    = 0;
+    after_out   = 0;
 
     if (test_name == "core_reset") begin
-      load_counts(7);
+      load_counts(8);
       load_pixel_in("phase1_pixel_in.hex", 0, counts[0]);
       load_mode_info("phase1_mode_info.hex", 0, counts[1]);
       load_expected("phase1_pixel_out.hex", 0, counts[2]);
@@ -864,9 +878,13 @@ module broom_lf_tb;
       load_mode_info("phase2_mode_info.hex", counts[1], counts[4]);
       load_expected("phase2_pixel_out.hex", counts[2], counts[5]);
       after_in   = counts[6];
+      after_out  = counts[7];
       phase1_out = counts[2];
       if (after_in == 0 || after_in >= counts[0]) begin
         fail($sformatf("reset point %0d is outside phase 1 (%0d beats)", after_in, counts[0]));
+      end
+      if (after_out == 0 || after_out >= counts[2]) begin
+        fail($sformatf("reset point %0d is outside the phase 1 output (%0d beats)", after_out, counts[2]));
       end
 
       add_units(0, counts[0], 0, counts[2], out_end, superblocks);
@@ -885,7 +903,7 @@ module broom_lf_tb;
       out_beats  = counts[2];
 
     end else if (test_name == "entropy_reset") begin
-      load_counts(7);
+      load_counts(8);
       load_pixel_in("pixel_in.hex", 0, counts[0]);
       load_mode_info("phase1_mode_info.hex", 0, counts[1]);
       load_mode_info("phase2_mode_info.hex", counts[1], counts[2]);
@@ -893,7 +911,11 @@ module broom_lf_tb;
       variant_count = counts[4] + 1;
       variant_beats = counts[5];
       load_variants(variant_count, variant_beats);
-      after_in = counts[6];
+      after_in  = counts[6];
+      after_out = counts[7];
+      if (after_out == 0 || after_out >= counts[5]) begin
+        fail($sformatf("reset point %0d is outside the first frame's output (%0d beats)", after_out, counts[5]));
+      end
 
       add_units(0, counts[0], 0, MAX_OUT_BEATS, out_end, superblocks);
       if (out_end != counts[5] + counts[3]) begin
@@ -943,7 +965,7 @@ module broom_lf_tb;
 
     // core reset alone in mid-traffic
     if (test_name == "core_reset") begin
-      wait (pixel_next == after_in && mode_next == mode_beats);
+      wait (pixel_next == after_in && mode_next == mode_beats && out_next >= after_out);
       assert_core_reset();
       $display("core reset after %0d input beats, %0d of %0d phase-1 output beats seen", pixel_next,
                out_next, phase1_out);
@@ -960,7 +982,7 @@ module broom_lf_tb;
 
     // entropy reset alone in mid-traffic
     if (test_name == "entropy_reset") begin
-      wait (pixel_next >= after_in && mode_next == mode_beats);
+      wait (pixel_next >= after_in && mode_next == mode_beats && out_next >= after_out);
       assert_entropy_reset();
       $display("entropy reset after %0d input beats and %0d output beats", pixel_next, out_next);
       hold_reset();
