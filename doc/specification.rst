@@ -405,11 +405,14 @@ are therefore empty at each frame boundary, and a frame that follows a narrow on
 overwrite rows that the narrow frame has not read yet.
 
 The arbiter serves the four engines' reads and writes round robin, one macro access a cycle,
-which the 54 accesses of a superblock use lightly (section 6.4). A read passes three registers
-after the macro takes its address: the bank data register after the 13:1 bank select, the
+which the 54 accesses of a superblock use lightly (section 6.4). A read passes four registers
+after the macro takes its address: a group register beside each group of four neighbouring
+macros (after a 4:1 select), the bank data register after the 4:1 select of the groups, the
 crossbar output register of the requesting engine under its partition, and the engine's port
-register. That is 3 cycles of the 5 allowed, a margin of 2 cycles. The register under each
-partition also keeps the 240-bit read data from fanning out across the die in one cycle.
+register. That is 4 cycles of the 5 allowed, a margin of 1 cycle. The plan's single 13:1 select
+into one register could not be timed: the thirteen macros span about 500 um, and the first
+routed top missed setup by 378 ps on that path (run 07). The register under each partition also
+keeps the 240-bit read data from fanning out across the die in one cycle.
 
 8 Memories
 ==========
@@ -431,7 +434,7 @@ The context macros hold 2 x 256 x 64 / 16 = 2,048 columns of 4x4 blocks, enough 
 of an 8K frame.
 
 Each macro input comes from a register in the macro's pin channel, and each output goes to a
-register before any logic, except at the line buffer, where the 13:1 bank select comes first. A
+register before any logic, except at the line buffer, where the group select comes first. A
 read through a wrapper with its output register takes 3 cycles. The kit's simulation models OR
 a write into the old word and the 256 x 256 one is an empty stub, so the project supplies
 models in which a write replaces the word.

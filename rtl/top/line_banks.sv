@@ -4,7 +4,8 @@
 // ============================================================================
 
 module line_banks #(
-  parameter int BANKS = 13
+  parameter int BANKS       = 13,
+  parameter int GROUP_BANKS = 4
 ) (
   input  logic              clk,
   input  logic              reset,
@@ -21,6 +22,8 @@ module line_banks #(
   output logic [3:0]        line_data_valid
 );
 
+  localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+
   logic [BANKS-1:0] bank_enable;
   logic [239:0]     bank_read_data [BANKS];
   logic             macro_read_valid;
@@ -29,6 +32,10 @@ module line_banks #(
   logic             select_read_valid;
   logic [1:0]       select_engine;
   logic [BANKS-1:0] select_bank;
+  logic             group_read_valid;
+  logic [1:0]       group_engine;
+  logic [GROUPS-1:0]        group_hit;
+  logic [GROUPS-1:0][239:0] group_data;
   logic [239:0]     selected;
   logic             bank_data_valid;
   logic [1:0]       bank_data_engine;
@@ -84,13 +91,56 @@ module line_banks #(
   end
 
   // ==========================================================================
+  // Group select registers
+  // ==========================================================================
+
+  // The thirteen macros span about 500 um, too far for one select into one
+  // register in a cycle. Each group of four neighbouring macros is selected
+  // and registered beside its macros first, which adds one cycle to a read
+  // (four of the five cycles allowed from the macro to the engine's port).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_read_valid <= 1'b0;
+    end else begin
+      group_read_valid <= select_read_valid;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [239:0] group_selected;
+    logic         group_selected_hit;
+
+    always_comb begin
+      group_selected     = '0;
+      group_selected_hit = 1'b0;
+      for (int b = g * GROUP_BANKS; b < (g + 1) * GROUP_BANKS && b < BANKS; b++) begin
+        group_selected     = group_selected | (bank_read_data[b] & {240{select_bank[b]}});
+        group_selected_hit = group_selected_hit | select_bank[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select_read_valid) begin
+        group_data[g] <= group_selected;
+        group_hit[g]  <= group_selected_hit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_read_valid) begin
+      group_engine <= select_engine;
+    end
+  end
+
+  // ==========================================================================
   // Bank select and bank data register
   // ==========================================================================
 
   always_comb begin
     selected = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      selected = selected | (bank_read_data[b] & {240{select_bank[b]}});
+    for (int g = 0; g < GROUPS; g++) begin
+      selected = selected | (group_data[g] & {240{group_hit[g]}});
     end
   end
 
@@ -98,14 +148,14 @@ module line_banks #(
     if (reset) begin
       bank_data_valid <= 1'b0;
     end else begin
-      bank_data_valid <= select_read_valid;
+      bank_data_valid <= group_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_read_valid) begin
+    if (group_read_valid) begin
       bank_data        <= selected;
-      bank_data_engine <= select_engine;
+      bank_data_engine <= group_engine;
     end
   end
 
