@@ -36,7 +36,8 @@ MACROS_broom_lf      := fakeram7_256x256 fakeram7_256x32 fakeram_256x64
 # The top reads the placed partition as a block: its LEF, and Liberty
 # written for each corner, which load.tcl picks by name.
 BLACKBOXES_broom_lf  := lf_engine
-ABSTRACT             := $(BUILD)/lf_engine/lf_engine.lef $(BUILD)/lf_engine/lf_engine_SS.lib $(BUILD)/lf_engine/lf_engine_FF.lib
+ABSTRACT_CORNERS     := SS TT FF
+ABSTRACT             := $(BUILD)/lf_engine/lf_engine.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/lf_engine/lf_engine_$(corner).lib)
 BLOCK_LEFS_broom_lf  := $(BUILD)/lf_engine/lf_engine.lef
 BLOCK_LIBS_broom_lf  := $(BUILD)/lf_engine/lf_engine_%s.lib
 
@@ -169,14 +170,14 @@ gds: $(foreach level,$(LEVELS),$(level)-gds)
 # Partition abstract
 # ----------------------------------------------------------------------------
 
-# Written from the final database and its parasitics, one corner a session
-$(eval $(call stamp,lf_engine,abstract,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/6_final,$(LAYOUT_VERSION)))
+# Written from the final database and its parasitics, one corner a session.
+# The slow and fast views serve the top's layout, and sign-off's typical
+# corner reads the TT view.
+$(eval $(call stamp,lf_engine,abstract,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/6_final,$(LAYOUT_VERSION) $(ABSTRACT_CORNERS)))
 
 $(ABSTRACT) &: $(BUILD)/lf_engine/stamps/abstract | $(BUILD)/lf_engine/6_final.odb
-	@$(call run,lf_engine,abstract_SS,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/6_final.odb \
-	    CORNER=SS $(LAYOUT) flow/abstract.tcl)
-	@$(call run,lf_engine,abstract_FF,env $(call level_env,lf_engine) START_DB=$(BUILD)/lf_engine/6_final.odb \
-	    CORNER=FF $(LAYOUT) flow/abstract.tcl)
+	@$(foreach corner,$(ABSTRACT_CORNERS),$(call run,lf_engine,abstract_$(corner),env $(call level_env,lf_engine) \
+	    START_DB=$(BUILD)/lf_engine/6_final.odb CORNER=$(corner) $(LAYOUT) flow/abstract.tcl) && ) true
 
 lf_engine-abstract: $(ABSTRACT)
 .PHONY: lf_engine-abstract
@@ -228,7 +229,7 @@ clean-%:
 # ----------------------------------------------------------------------------
 
 # Mutants join the functional checks once the top-level testbench passes
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 
 ci:
 	@CI_MUTANTS=$(CI_MUTANTS) ENGINE_RTL='$(RTL_lf_engine)' bash checks/ci.sh
@@ -244,3 +245,29 @@ equivalence-%: | $(BUILD)/%/3_place.odb
 	@RTL_FILES='$(RTL_$*)' MACROS='$(MACROS_$*)' bash tools/equivalence.sh $* $(BUILD)/$*/3_place.v $(BUILD)/$*/1_stages
 
 .PHONY: ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from a clean build to GDS, the sign-off command at each level
+# (the partition first, since the top refers to its run), then the
+# project's own checks on the final layouts. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_CHECKS := \
+    "signoff run signoff/lf_engine.toml -j $(THREADS)" \
+    "signoff run signoff/broom_lf.toml -j $(THREADS)" \
+    "checks/flat_timing.sh broom_lf" \
+    "python3 checks/slvt_share.py $(BUILD)/lf_engine/final.def" \
+    "python3 checks/slvt_share.py $(BUILD)/broom_lf/final.def" \
+    "python3 checks/floorplan_sizes.py lf_engine $(BUILD)/lf_engine/final.def" \
+    "python3 checks/floorplan_sizes.py broom_lf $(BUILD)/broom_lf/final.def --lef $(BUILD)/lf_engine/lf_engine.lef" \
+    "checks/scan_shift.sh lf_engine" \
+    "checks/scan_shift.sh broom_lf" \
+    "checks/reset_x.sh"
+
+signoff: handoff
+	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; bash -c "$$check" || failed=$$((failed + 1)); \
+	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
+.PHONY: signoff

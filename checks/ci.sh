@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-: "${CI_MUTANTS:=0}"
+: "${CI_MUTANTS:=1}"
 : "${CI_CORES:=6}"
 
 log_dir=build/checks/ci
@@ -143,8 +143,9 @@ test_lane() {
 }
 
 signoff_lane() {
-    step signoff_lf_engine signoff_function lf_engine
-    step signoff_broom_lf signoff_function broom_lf
+    step signoff_lf_engine signoff_function lf_engine &
+    step signoff_broom_lf signoff_function broom_lf &
+    wait
 }
 
 flow_lane &

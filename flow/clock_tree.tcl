@@ -33,6 +33,12 @@ foreach inst [$block_db getInsts] {
 }
 puts "Clock tree: [dict size $macro_gates] macro clock gates held out"
 
+# Blocks whose clock pins are fed apart from the register tree
+if {[file exists $block/block_clocks.tcl]} {
+    source $block/block_clocks.tcl
+    hold_out_block_clocks
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -55,6 +61,14 @@ dict for {gate macro_pin} $macro_gates {
     set name [string map {\\ "" [ _ ] "" . _} [[$macro_pin getInst] getName]]
     insert_buffer -buffer_cell $macro_clock_buffer -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
         -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
+}
+
+if {[llength [info procs feed_block_clocks]]} {
+    feed_block_clocks
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -91,10 +105,6 @@ proc on_port_tree {net} {
         set net [input_net $driver]
     }
     return 0
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 set leaves {}

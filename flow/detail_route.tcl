@@ -32,10 +32,10 @@ if {[check_antennas -report_file $results/5_2_antenna.rpt] > 0} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Extracted clock wires come out well below their estimates, so skew
-# between branches changes and hold at the port registers moves. The new
-# cells are placed and routed incrementally.
-extract_parasitics -ext_model_file $extraction_rules
+# Without -for_timing an extraction reaches the timer only through a SPEF,
+# and the reports would time a design without wires. The new cells are
+# placed and routed incrementally.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 read_constraints
 report_stage_timing routed
 
@@ -50,7 +50,7 @@ global_route -end_incremental
 detailed_route {*}$route_options
 check_antennas -report_file $results/5_2_antenna.rpt
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 read_constraints
 report_stage_timing repaired
 report_stage_clocks route

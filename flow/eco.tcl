@@ -1,11 +1,46 @@
 # ============================================================================
 # eco.tcl
-# Changes to the routed and filled database
+# Repair of the routed and filled database
 # ============================================================================
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+set extraction_rules $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Timing before
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_constraints
+report_stage_timing filled
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The route stage repairs under incremental global routing, which times its
+# new cells on estimates. This round times on extracted wires, routes its own
+# cells and extracts again. Fillers come out first to free the sites.
+remove_fillers
+if {[info exists ::env(TRUNK_ROUTING)] && $::env(TRUNK_ROUTING) ne ""} {
+    source $::env(TRUNK_ROUTING)
+}
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
 source $block/eco.tcl
+
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+check_antennas -report_file $results/6_1_antenna.rpt
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_constraints
+report_stage_timing eco
 
 write_db $results/6_1_eco.odb

@@ -17,5 +17,5 @@ foreach view $::env(BLOCK_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Supply nets would hide the cells
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

@@ -7,7 +7,6 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set die_height        295.0
 set core_margin       1.08
 set partition_master  lf_engine
 set partition_channel 8.0       ;# between partitions and beside the outer two
@@ -17,8 +16,21 @@ set west_masters      {fakeram7_256x32 fakeram_256x64}
 set macro_halo        1.0
 set macro_edge_gap    4.0       ;# west edge to the mode-info macros
 set macro_back_gap    2.0       ;# between the backs of two pairs
-set pin_channel       8.0       ;# inside a facing pair
+set pin_channel       8.0       ;# inside a facing pair of west macros
 set pin_channel_least 6.0
+
+# The band between the line buffer and the partitions carries the bank
+# select, the crossbar and the spine's buses east and west, about 2,700
+# wires across its middle on M2, M4 and M6. The run with a 38 um band
+# overflowed there, so the band sets the die height.
+set band_height       100.0
+set line_pin_channel  20.0      ;# 500 wrapper registers and their hold cells per pair
+# The clock gap holds the spine's control pins and the first buffers of the
+# clock. Global placement may fill only a tenth of it: the placer had put
+# the select's last stage there, where 240 wires from every pin channel met.
+set clock_gap         10.0
+set clock_gap_density 10        ;# percent
+set line_channel_density 30     ;# percent of a line-buffer pin channel for cells
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -27,7 +39,8 @@ set pin_channel_least 6.0
 set pin_layer_south   M5
 set pin_layer_side    M4
 set pin_corner_keep   5.0
-set pin_side_pitch    0.144     ;# three M4 tracks, so 253 west pins fit the 37 um logic band
+set pin_side_pitch    0.288     ;# six M4 tracks
+set pin_macro_keep    5.0       ;# south pins stay this far from the macro rows
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -90,6 +103,17 @@ set clock_leaf_size     24
 set clock_leaf_diameter 30
 set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 set macro_lead_target   60      ;# ps, macro clock ahead of its drivers
+
+# The partitions' clock pins hang on a trunk of their own, and the register
+# tree waits at its root for their insertion from the SS view.
+set clock_block_masters  {lf_engine}
+set clock_block_pin      core_clk
+set trunk_drop           8.0     ;# trunk buffers this far below the pins they drive
+set trunk_repeater       BUFx12f_ASAP7_75t_R
+set trunk_repeat         60.0    ;# um, longest trunk wire, for the 40 ps clock slew
+set clock_delay_buffer   BUFx4_ASAP7_75t_R
+set clock_balance_window 10      ;# ps
+set clock_balance_steps  12
 
 # ----------------------------------------------------------------------------
 # Timing repair
