@@ -271,3 +271,16 @@ signoff: handoff
 	    echo "== $$check"; bash -c "$$check" || failed=$$((failed + 1)); \
 	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
 .PHONY: signoff
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+# Bench cases are generated files; the model's self-test guards the rules
+# they are made with.
+cases:
+	python3 -B model/make_cases.py
+
+model-test:
+	python3 -B model/test_model.py
+.PHONY: cases model-test

@@ -411,7 +411,7 @@ macros (after a 4:1 select), the bank data register after the 4:1 select of the 
 crossbar output register of the requesting engine under its partition, and the engine's port
 register. That is 4 cycles of the 5 allowed, a margin of 1 cycle. The plan's single 13:1 select
 into one register could not be timed: the thirteen macros span about 500 um, and the first
-routed top missed setup by 378 ps on that path (run 07). The register under each partition also
+routed top missed setup by 378 ps on that path (run 09). The register under each partition also
 keeps the 240-bit read data from fanning out across the die in one cycle.
 
 8 Memories

@@ -1,0 +1,108 @@
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each run that decided something has a record in this folder. The table lists the stage each run
+reached and its main figures: setup WNS and TNS and the worst hold slack at SS (FF where noted),
+global-route overflow, router DRC count and area. Timing is the flow's own, extracted with wires
+where the run was routed; the partition's sign-off run is listed on its own line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 01 first synthesis
+     - lf_engine
+     - placement
+     - -199
+     - -27.4
+     - -9.6
+     - 0 (trial route)
+     - not routed
+     - 87,344 cells
+   * - 04 partition through GDS
+     - lf_engine
+     - GDS
+     - +32 (sign-off +13.0)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 59,222 cells synthesized
+   * - 05 first top layout
+     - broom_lf
+     - clock tree
+     - -508
+     - not read
+     - not read
+     - not converged
+     - not routed
+     - 24,299 cells synthesized
+   * - 06 partition at 56%
+     - lf_engine
+     - hand-off
+     - +10.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 17,775 um2 cells, 57.5%
+   * - 07 top floorplan
+     - broom_lf
+     - global route
+     - -269
+     - -75.5
+     - +9.8 (FF)
+     - 0
+     - not routed
+     - 17,109 um2 cells
+   * - 08 top clock balance
+     - broom_lf
+     - clock tree
+     - -250
+     - -68.4
+     - +6.1 (FF)
+     - not routed
+     - not routed
+     - not read
+   * - 09 top first route
+     - broom_lf
+     - GDS
+     - -378
+     - -42.5
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 17,357 um2 cells
+   * - 10 top trunk repeaters
+     - broom_lf
+     - GDS
+     - -58
+     - -1.96
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 17,322 um2 cells
+   * - 11 partition sign-off
+     - lf_engine
+     - sign-off
+     - SIGNOFF_ENGINE_WNS
+     - 0
+     - SIGNOFF_ENGINE_HOLD
+     - 0
+     - 0
+     - 128,856 placed cells
+
+Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
+routed databases are ``lf_engine_routed.png`` (run 06) and ``broom_lf_routed.png`` (run 10).
