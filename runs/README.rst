@@ -97,9 +97,9 @@ where the run was routed; the partition's sign-off run is listed on its own line
    * - 11 partition sign-off
      - lf_engine
      - sign-off
-     - SIGNOFF_ENGINE_WNS
+     - +11.7
      - 0
-     - SIGNOFF_ENGINE_HOLD
+     - +8.4 (FF)
      - 0
      - 0
      - 128,856 placed cells

@@ -41,12 +41,12 @@ that measured it. Runs are described in `runs/`; figures come from the commit th
 | Coverage, lines and branches | 90% | 98.8%, 98.9% | sign-off coverage |
 | Mutants, overall and control | 26 of 30, 14 of 20 | top 26 and 19; partition 27 and 17 | sign-off mutants |
 | Cells (estimates) | 26,000 and 17,000 | 59,222 and 26,841 synthesized | runs 01, 10 |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PARTITION_VERDICT; top not run | run 11 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition fails electrical only (27 checks pass); top not run | run 11 |
 
 ## Status
 
-The design is **not signed off**. The partition's whole sign-off run fails electrical (two macro
-clock-gate pins over the slew limit); its other results are in run 11. The top is routed to GDS
+The design is **not signed off**. The partition's whole sign-off run passes 27 checks and fails electrical (two
+macro clock-gate pins over the slew limit), run 11. The top is routed to GDS
 but misses setup by 58 ps at SS in the flow's timing, and its whole sign-off run has not been
 made. Both levels are well above the plan's cell estimates. The open items, each with its figure
 and cause, stand in `signoff/pending`.
