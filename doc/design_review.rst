@@ -144,3 +144,52 @@ that cover the finding. A run marked planned has not been made yet.
      - Clock-gate enables are forced on while reset is asserted.
      - four-state reset check (planned)
 
+
+3 Second review
+===============
+
+A second review of the plan against the requirements worked five further cases through it. Each
+case that held for the plan is listed below with the change it led to and the run that shows
+it. The runs are listed in the Broom-LF Interface, section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 37 33 21
+
+   * - Case
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - With a full/empty bit alone, two superblocks of a frame three superblocks wide can
+       wait for one column together, and the arbiter may serve the later one first, which
+       then reads the earlier one's upper rows.
+     - Already in the specification (section 7): accesses to a column are granted in
+       superblock order. The run passes, and fails with that order switched off.
+     - column_order
+   * - S2
+     - A frame whose packet is late could be decided unpaired at once, and a last frame whose
+       packet is lost waits for a packet that never comes.
+     - A frame is decided only when a packet is at the head of the stream. The decoder sends
+       a closing packet of size 0 after the last frame, which pairs with no frame and which
+       a frame of its own number passes over (RTL change in the packet decoder).
+     - late_packet
+   * - S3
+     - A record without the coding block's size can't tell two 32 x 32 skipped inter blocks
+       from one 64 x 32 block with two 32 x 32 transforms.
+     - Already in the specification: each record carries block_w and block_h, and blocks are
+       at most 64 pixels because only 64 x 64 superblocks are used.
+     - skip_edges, model self-test
+   * - S4
+     - A frame whose packet was lost has no known size, so its output window and line-buffer
+       use can't be derived.
+     - Already in the specification: ``pixel_in_size`` gives the size with the frame start,
+       and the window follows from it whether or not a packet pairs.
+     - reset_lost_packet
+   * - S5
+     - A reset pin falling between clock edges lowered a ready output at once through the
+       asynchronously asserted synchronizer, so the neighbour could sample it on either side.
+     - Both edges of each reset pin are synchronized. A port enable register drops ready at
+       the edge where the logic's reset register rises and raises it one cycle after release
+       (RTL change in the reset block, dispatcher and FIFO).
+     - reset_timing, and the ready check in every run

@@ -53,8 +53,9 @@ data bits of the beat, and the block keeps the same rule on ``pixel_out``. The b
 ready low for any number of cycles, for example while a frame waits for its configuration
 packet or an engine has no free buffer, and the source may leave gaps between beats.
 
-A ready output is low while the logic behind it is in reset (section 6). A beat offered in the
-first cycle after a reset ends is taken at the first edge at which ready is high.
+A ready output is low while the logic behind it is in reset (section 6), and it changes only
+at a rising edge of its own clock, also when a reset pin falls between edges. A beat offered in
+the first cycle after a reset ends is taken at the first edge at which ready is high.
 
 2.2 Partition ports
 -------------------
@@ -170,6 +171,12 @@ Kind  Beat                  Handling
 The stream for frame N is its packet P(N), 11 beats with indices 0 to 10 in order, followed by
 each superblock of the frame in raster order as one header beat and 128 record beats. Then P(N
 + 1) follows, and so on. Ignored beats may appear anywhere, also between the beats of a packet.
+
+After the last frame of a stream the decoder must send a closing packet, numbered N + 1 (mod 16)
+with width8 and height8 at 0 and no superblocks after it. It pairs with no frame. Because a
+frame start waits for a packet at the head of the stream (section 4.6), the closing packet lets
+a last frame whose own packet was lost pass unfiltered instead of waiting. A later frame of the
+closing packet's number passes over it and waits on for its own packet.
 A superblock carries all 256 records, also where its blocks lie outside the picture (those
 records are not used).
 
@@ -185,8 +192,10 @@ registers are not reset. An unpaired frame doesn't use them.
 Register                     Beat  Bits       Values  Use
 ===========================  ====  =========  ======  =======================================
 frame number                 0     [3:0]      0..15   pairing
-width8                       0     [13:4]     1..960  pairing, must equal the frame's width8
-height8                      0     [23:14]    1..540  pairing, must equal the frame's height8
+width8                       0     [13:4]     0..960  pairing, must equal the frame's width8
+                                                      (0 only in a closing packet)
+height8                      0     [23:14]    0..540  pairing, must equal the frame's height8
+                                                      (0 only in a closing packet)
 loop_filter_level[0]         0     [29:24]    0..63   luma, vertical edges
 loop_filter_level[1]         0     [35:30]    0..63   luma, horizontal edges
 loop_filter_level[2]         0     [41:36]    0..63   Cb
@@ -260,6 +269,8 @@ packet's number M and size with the frame. The outcomes are listed below.
 (M - N) mod 16  Packet size  Frame            Packet and its records
 ==============  ===========  ===============  =================================
 0               equals S     filtered         used for the frame
+0               0 x 0        not decided yet  closing packet, discarded, the wait
+                                              goes on with the next packet
 0               differs      unpaired         discarded
 1..7            any          unpaired         kept for a later frame
 8..15           any          not decided yet  discarded as stale, the wait goes
@@ -268,8 +279,11 @@ packet's number M and size with the frame. The outcomes are listed below.
 
 An unpaired frame passes unfiltered (every edge off) with the usual output window. In a paired
 frame a header whose frame number or position does not match the superblock due next is
-discarded with its records, and the block looks on for the right header. A frame whose packet
-never arrives waits, so its pixels stall the pixel stream. A stream that breaks the order of
+discarded with its records, and the block looks on for the right header. A frame is decided only
+when a packet is at the head of the stream, so a late packet still pairs with its frame. A lost
+packet is followed by the next frame's packet or the closing packet (section 4.2), whose number
+leaves the frame unpaired. A frame with no packet at all behind it waits, and its pixels stall
+the pixel stream. A stream that breaks the order of
 section 4.2 (a packet while a paired frame still expects headers, fewer than 128 record beats
 before a header, a missing header) is not tested. The pixel stream still leaves whole and in
 order, and the filtering of that frame is not specified.
@@ -413,8 +427,22 @@ issues words 0 to 26 in order.
 
 The behaviour at the ports during and after a reset of one domain is given below. Both pins are
 asynchronous and must stay low at least eight cycles of the slower clock with both clocks
-running. Reset assertion passes through the synchronizers at once, so the ready outputs fall in
-the same cycle as the pin.
+running. Both edges of a pin pass through two-flop synchronizers. The port enable of a domain
+falls at the same clock edge at which the reset register of its logic rises, so ready is low
+before the first edge at which that logic is reset. It rises one cycle after the reset register
+falls. The latencies are given below, counted in edges of the port's clock after the pin
+changes.
+
+=================  =============================  ==========================================
+Ready output       Falls after the pin falls      Rises after the pin rises
+=================  =============================  ==========================================
+pixel_in_ready     3rd core_clk edge              4th core_clk edge, or later
+mode_info_ready    3rd entropy_clk edge           4th entropy_clk edge, or later
+                   (entropy_rst_n), 6th at most   (entropy_rst_n)
+                   (core_rst_n)
+=================  =============================  ==========================================
+
+The table of each domain's reset alone follows.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +453,11 @@ the same cycle as the pin.
      - entropy_rst_n low alone
    * - pixel_in
      - ``pixel_in_ready`` low. After release it rises once the synchronized reset has
-       cleared, some cycles after the pin. The first beat after the reset must be a frame
+       cleared, as tabled above. The first beat after the reset must be a frame
        start.
      - Not affected. Pixels keep flowing.
    * - pixel_out
-     - ``pixel_out_valid`` low from the first core_clk edge of the reset. Output already sent
+     - ``pixel_out_valid`` low from the fourth core_clk edge after the pin falls. Output already sent
        is a prefix of the expected output. A unit cut off is not resumed.
      - Not affected. The frame in flight leaves with superblocks 0 to K-1 filtered and K to
        S-1 unfiltered, for one K in 0..S (S its superblock count).
@@ -573,6 +601,38 @@ checks the beat counts. The runs are listed below.
    * - random_modes
      - All transform and block sizes, skip, reference and segment mix.
 
+Five further runs take up cases of the second design review (Broom-LF Design Review, section
+3). Sign-off runs them as a second bench of the same top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - column_order
+     - A frame three superblocks wide whose superblock 6 reaches its engine before superblock
+       0's output unit ends, so superblocks 3 and 6 wait for column 0 together. Superblock 3
+       must read superblock 0's rows and superblock 6 those of superblock 3.
+   * - late_packet
+     - A frame whose pixels are all taken before its packet is sent (filtered), a last frame
+       whose packet is lost, followed by the closing packet (unfiltered, no stall), then a
+       frame of the closing packet's number with its own packet (filtered).
+   * - skip_edges
+     - Skipped inter blocks of 64 x 32 and 32 x 64 with 32 x 32 transforms beside pairs of
+       32 x 32 blocks, so a transform edge is filtered only where it is also a block edge.
+   * - reset_lost_packet
+     - A core reset and an entropy reset that each lose the packet of the next frame, whose
+       size differs from the frame before. Each such frame leaves whole and unfiltered with
+       its own output window, and the frames after it are filtered.
+   * - reset_timing
+     - Both reset pins falling a quarter period after a clock edge with valid held high.
+       Checks the latencies of section 6 and a beat offered in the first cycle after each
+       release.
+
+Every run checks that ``pixel_in_ready`` changes only at a rising edge of ``core_clk`` and
+``mode_info_ready`` only at a rising edge of ``entropy_clk``.
+
 In ``core_reset`` the bench sends phase-1 pixels up to the given count, waits until all phase-1
 mode info is accepted, and holds ``core_rst_n`` low for at least eight entropy cycles while the
 entropy source keeps its state. It checks that the output seen so far is a prefix of the
@@ -581,5 +641,6 @@ same mode-info stream, and checks the phase-2 output exactly. In ``entropy_reset
 pulses ``entropy_rst_n`` once phase-1 mode info is accepted and the given number of pixel beats
 is in, presents phase-2 mode info in the first entropy cycle after release, and requires the
 first frame's output to equal one of its variants and the rest to equal the expected output.
-Both reset runs check that no beat is taken on any port while its reset is asserted.
+Both reset runs check that no beat is taken on a port once the latency of section 6 has passed
+after its reset pin falls.
 

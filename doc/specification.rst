@@ -100,22 +100,26 @@ the functional constraints.
 
 Each domain has an active-low reset pin (``core_rst_n``, ``entropy_rst_n``), asynchronous at
 the pin. A reset must be held at least eight cycles of the slower clock (10 ns in ``func``
-mode) with both clocks running, because the registers behind the synchronizers reset
-synchronously. Each pin feeds a two-flop synchronizer of non-scan flops with asynchronous
-assertion and synchronous release. ASAP7's scan flops have no asynchronous reset, so all other
-registers takes a synchronous reset from a synchronizer output. Only control registers are
-reset.
+mode) with both clocks running. Each pin feeds two-flop synchronizers of non-scan flops that
+take up both its falling and its rising edge on a clock edge, so no register and no port sees
+a reset change between clock edges. ASAP7's scan flops have no asynchronous reset, so all
+registers take a synchronous reset. Only control registers are reset.
+
+In each domain the synchronized reset is registered once more as the reset of the logic, and a
+port enable register falls one cycle before that reset is asserted and rises one cycle after
+it is released. Each ready output is the AND of its unit's ready register and the port enable
+of its domain, so no port accepts a transfer at a clock edge where the logic behind it is in
+reset, and every ready output changes only on a rising edge of its own clock. A ready output
+falls at most six cycles of its clock after the pin (section 2.3 of the Broom-LF Interface
+gives the cycle counts). Clock-gate enables are forced on during reset, so registers behind a
+gate are reset too.
 
 The synchronized core reset is registered once more under each partition, so all four engines
 leave reset in the same cycle. The partition's ``core_rst_n`` is therefore a synchronous input,
-which the engine registers once at its pin. The entropy-side synchronizer takes
-``entropy_rst_n`` and ``core_rst_n`` together, so the FIFO write side is in reset while either
+which the engine registers once at its pin. The synchronized core reset also crosses into the
+entropy domain through a two-flop synchronizer, so the FIFO write side is in reset while either
 pin is low. A third synchronizer brings ``entropy_rst_n`` into the core domain, where it
 flushes the FIFO read side and marks the frame's remaining mode info as lost.
-
-Each ready output is forced low combinationally from the reset of its domain, so no port
-accepts a transfer while the logic behind it is in reset, including at the first edge of the
-reset. Clock-gate enables are forced on during reset, so registers behind a gate are reset too.
 
 The effect of one domain's reset alone is given below.
 
@@ -293,6 +297,12 @@ the wait goes on. A frame without its packet passes unfiltered with the usual ou
 packet is therefore used only by the frame of its number, from that frame's first superblock,
 and never changes a frame in flight. The outcomes are tabled in the Broom-LF Interface, section
 4.6.
+
+A frame is decided only once a packet is at the head of the stream, so a packet that is still
+crossing the FIFO when its frame starts pairs with it. A lost packet leaves its frame waiting
+for the next one, which is the next frame's packet or the closing packet that the decoder sends
+after the last frame (Broom-LF Interface, section 4.2), and that packet's number leaves the
+frame unpaired.
 
 Pairing by number keeps both resets safe. After a core reset alone the packet of the next frame
 may be lost while its later records still arrive, and after an entropy reset alone the mode

@@ -39,19 +39,23 @@ module broom_lf
   // ==========================================================================
 
   logic       core_reset;
+  logic       core_port_enable;
   logic       entropy_reset;
+  logic       entropy_port_enable;
   logic       entropy_reset_core;
   logic [3:0] engine_reset_n;
 
   reset_block u_reset (
-    .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
-    .entropy_clk        (entropy_clk),
-    .entropy_rst_n      (entropy_rst_n),
-    .core_reset         (core_reset),
-    .entropy_reset      (entropy_reset),
-    .entropy_reset_core (entropy_reset_core),
-    .engine_reset_n     (engine_reset_n)
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .entropy_clk         (entropy_clk),
+    .entropy_rst_n       (entropy_rst_n),
+    .core_reset          (core_reset),
+    .core_port_enable    (core_port_enable),
+    .entropy_reset       (entropy_reset),
+    .entropy_port_enable (entropy_port_enable),
+    .entropy_reset_core  (entropy_reset_core),
+    .engine_reset_n      (engine_reset_n)
   );
 
   // ==========================================================================
@@ -69,6 +73,7 @@ module broom_lf
   mode_info_path u_mode_info (
     .entropy_clk        (entropy_clk),
     .entropy_reset      (entropy_reset),
+    .entropy_port_enable (entropy_port_enable),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
     .entropy_reset_core (entropy_reset_core),
@@ -106,6 +111,7 @@ module broom_lf
   dispatcher u_dispatcher (
     .clk                (core_clk),
     .reset              (core_reset),
+    .port_enable        (core_port_enable),
     .pixel_in_data      (pixel_in_data),
     .pixel_in_start     (pixel_in_start),
     .pixel_in_frame     (pixel_in_frame),

@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_sync.sv
-// Reset synchronizer, asynchronous assertion, synchronous release
+// Reset synchronizer, synchronous assertion and release
 // ============================================================================
 
 module reset_sync (
@@ -11,13 +11,14 @@ module reset_sync (
 
   logic first_n;
 
-  // The kit's asynchronous flop has only QN. The first stage is preset (QN high) and
-  // the second cleared (QN low) by the reset, so QN of the second stage is the
-  // active-low synchronized reset without an inverter between the stages.
+  // Both edges of the pin are synchronized, so no register or port sees the
+  // reset change between clock edges. The stages are the kit's asynchronous
+  // flop with its reset pins tied off, so scan insertion leaves them alone.
+  // Two QN stages give the pin's own polarity.
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_n),
+    .D      (rst_n),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (first_n)
   );
@@ -26,7 +27,7 @@ module reset_sync (
     .CLK    (clk),
     .D      (first_n),
     .RESETN (1'b1),
-    .SETN   (rst_n),
+    .SETN   (1'b1),
     .QN     (rst_n_sync)
   );
 

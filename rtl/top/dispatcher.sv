@@ -6,6 +6,7 @@
 module dispatcher (
   input  logic              clk,
   input  logic              reset,
+  input  logic              port_enable,
 
   // pixel input pins
   input  logic [159:0]      pixel_in_data,
@@ -127,7 +128,7 @@ module dispatcher (
   logic         frame_pending;
   logic         frame_pending_next;
 
-  assign pixel_in_ready = ready_register && !reset;
+  assign pixel_in_ready = ready_register && port_enable;
   assign take           = pixel_in_valid && pixel_in_ready;
 
   // A second frame start waits until the first one's request is taken.

@@ -7,6 +7,7 @@ module mode_info_fifo (
   // entropy side
   input  logic        entropy_clk,
   input  logic        entropy_reset,
+  input  logic        port_enable,
   input  logic [63:0] mode_info_data,
   input  logic        mode_info_valid,
   output logic        mode_info_ready,
@@ -51,7 +52,7 @@ module mode_info_fifo (
   logic [63:0]             storage [DEPTH];
   logic                    accept;
 
-  assign mode_info_ready    = ready_register & ~entropy_reset;
+  assign mode_info_ready    = ready_register & port_enable;
   assign accept             = mode_info_valid & mode_info_ready;
   assign read_binary_synced = to_binary(read_gray_synced);
   assign write_binary_next  = write_binary + POINTER_BITS'(input_valid);

@@ -6,6 +6,7 @@
 module mode_info_path (
   input  logic        entropy_clk,
   input  logic        entropy_reset,
+  input  logic        entropy_port_enable,
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        entropy_reset_core,
@@ -39,6 +40,7 @@ module mode_info_path (
   mode_info_fifo u_fifo (
     .entropy_clk     (entropy_clk),
     .entropy_reset   (entropy_reset),
+    .port_enable     (entropy_port_enable),
     .mode_info_data  (mode_info_data),
     .mode_info_valid (mode_info_valid),
     .mode_info_ready (mode_info_ready),

@@ -89,6 +89,7 @@ module packet_decoder (
   logic [3:0]  head_index;
   logic [3:0]  packet_distance;
   logic        size_match;
+  logic        closing_packet;
   logic        header_match;
   logic        last_column;
   logic        last_superblock;
@@ -97,6 +98,7 @@ module packet_decoder (
   assign head_index      = head_data[61:58];
   assign packet_distance = head_data[3:0] - current_number;
   assign size_match      = (head_data[23:4] == {current_height8, current_width8});
+  assign closing_packet  = (head_data[23:4] == 20'd0);
   assign header_match    = (head_data[3:0] == current_number)
                          & (head_data[38:32] == column)
                          & (head_data[45:39] == row);
@@ -232,7 +234,9 @@ module packet_decoder (
               packet_index   <= 4'd1;
               current_paired <= 1'b1;
               lost           <= 1'b0;
-            end else if (packet_distance == 4'd0 || !packet_distance[3]) begin
+            end else if (packet_distance == 4'd0 ? !closing_packet : !packet_distance[3]) begin
+              // A closing packet of the frame's own number is passed over
+              // like a stale one, so the frame's own packet can still follow.
               state    <= TOKEN;
               complete <= 1'b0;
             end

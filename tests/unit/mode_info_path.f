@@ -8,6 +8,7 @@ rtl/lib/sram_256x32.sv
 rtl/lib/sram_256x64.sv
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x64.sv
+rtl/top/reset_block.sv
 rtl/top/mode_info_fifo.sv
 rtl/top/level_unit.sv
 rtl/top/packet_decoder.sv

@@ -26,26 +26,24 @@ module mode_info_path_tb;
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #(ENTROPY_PERIOD / 2) entropy_clk = ~entropy_clk;
 
-  logic core_rst_n_sync;
-  logic entropy_rst_n_sync;
-  logic entropy_rst_n_core_sync;
+  logic       core_reset;
+  logic       entropy_reset;
+  logic       entropy_port_enable;
+  logic       entropy_reset_core;
+  logic       core_port_enable;
+  logic [3:0] engine_reset_n;
 
-  reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .rst_n_sync (core_rst_n_sync)
-  );
-
-  reset_sync u_entropy_reset (
-    .clk        (entropy_clk),
-    .rst_n      (entropy_rst_n & core_rst_n),
-    .rst_n_sync (entropy_rst_n_sync)
-  );
-
-  reset_sync u_entropy_reset_core (
-    .clk        (core_clk),
-    .rst_n      (entropy_rst_n),
-    .rst_n_sync (entropy_rst_n_core_sync)
+  reset_block u_reset (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .entropy_clk         (entropy_clk),
+    .entropy_rst_n       (entropy_rst_n),
+    .core_reset          (core_reset),
+    .core_port_enable    (core_port_enable),
+    .entropy_reset       (entropy_reset),
+    .entropy_port_enable (entropy_port_enable),
+    .entropy_reset_core  (entropy_reset_core),
+    .engine_reset_n      (engine_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -65,10 +63,11 @@ module mode_info_path_tb;
 
   mode_info_path dut (
     .entropy_clk        (entropy_clk),
-    .entropy_reset      (~entropy_rst_n_sync),
+    .entropy_reset      (entropy_reset),
+    .entropy_port_enable (entropy_port_enable),
     .core_clk           (core_clk),
-    .core_reset         (~core_rst_n_sync),
-    .entropy_reset_core (~entropy_rst_n_core_sync),
+    .core_reset         (core_reset),
+    .entropy_reset_core (entropy_reset_core),
     .test_mode          (1'b0),
     .mode_info_data     (mode_info_data),
     .mode_info_valid    (mode_info_valid),
@@ -245,6 +244,10 @@ module mode_info_path_tb;
       end else begin
         core_rst_n = 1'b0;
       end
+      // Both synchronizers assert on clock edges, and the core reset
+      // reaches the entropy side through a third one, so ready may stay
+      // high for up to six entropy cycles after the pin falls.
+      repeat (6) @(negedge entropy_clk);
       repeat (10) begin
         @(negedge entropy_clk);
         if (mode_info_ready || frame_ready) begin
@@ -305,7 +308,7 @@ module mode_info_path_tb;
         matches_cut        = 1'b1;
       end
 
-      if (edge_valid && edge_ready && (!core_rst_n || !core_rst_n_sync)) begin
+      if (edge_valid && edge_ready && (!core_rst_n || core_reset)) begin
         $display("ERROR: edge beat during the core reset");
         errors++;
       end else if (edge_valid && edge_ready) begin
