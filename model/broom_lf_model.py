@@ -272,6 +272,13 @@ def pair_frames(frames, tokens):
                 raise ValueError("frame %d waits for a packet forever" % frame.number)
             config = tokens[position].value
             distance = (config.number - frame.number) % 16
+
+            # A closing packet (size 0) pairs with no frame. At the frame of its
+            # own number it is dropped like a stale one, so that frame's own
+            # packet can still follow it.
+            if distance == 0 and (config.width8, config.height8) == (0, 0):
+                position = _skip_to_packet(tokens, position + 1)
+                continue
             if distance == 0 and (config.width8, config.height8) == (frame.width8, frame.height8):
                 position += 1
                 info.config = config

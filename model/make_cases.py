@@ -44,6 +44,22 @@ def write_counts(path, numbers):
     write_lines(path, numbers, 8)
 
 
+# Steps of a scripted case, one line each: {step[63:60], a[59:40], b[39:20], c[19:0]}
+STEP_SEND = 1           # input open to pixel beat a, mode info to beat b
+STEP_WAIT_IN = 2        # until a pixel and b mode-info beats are taken
+STEP_WAIT_OUT = 3       # until a output beats are seen
+STEP_DELAY = 4          # a core cycles
+STEP_CORE_RESET = 5     # core reset, then phase a
+STEP_ENTROPY_RESET = 6  # entropy reset, then mode info from beat a
+STEP_HOLD_VALID = 7     # a = 1: valid stays high through a reset
+STEP_TAKEN_BEFORE = 8   # pixel beats 0..a-1 all taken before output unit b ends
+STEP_PHASE = 15         # first pixel, mode-info and output beat of a phase
+
+
+def step(kind, a=0, b=0, c=0):
+    return kind << 60 | a << 40 | b << 20 | c
+
+
 # -----------------------------------------------------------------------------
 # Pixel content
 # -----------------------------------------------------------------------------
@@ -228,6 +244,24 @@ def write_ordinary(folder, frames, mode_info, outcomes):
     write_mode_info(os.path.join(folder, "edge.hex"), edge)
     superblocks = sum(frame.superblocks for frame in frames)
     counts = [len(pixel_in), len(mode_info), len(pixel_out), superblocks, len(frames)]
+    write_counts(os.path.join(folder, "counts.hex"), counts)
+    return counts
+
+
+def write_scripted(folder, pixel_in, mode_info, pixel_out, phases, steps, variants=(), variant_first=0):
+    """A case run by its script: phases (pixel, mode-info and output beat where
+    each starts), then the steps. variants replace the output beats from
+    variant_first on, as after an entropy reset."""
+    script = [step(STEP_PHASE, *phase) for phase in phases] + steps
+    write_pixel_in(os.path.join(folder, "pixel_in.hex"), pixel_in)
+    write_mode_info(os.path.join(folder, "mode_info.hex"), mode_info)
+    write_pixel_out(os.path.join(folder, "pixel_out.hex"), pixel_out)
+    write_mode_info(os.path.join(folder, "script.hex"), script)
+    variant_beats = len(variants[0]) if variants else 0
+    for k, variant in enumerate(variants):
+        write_pixel_out(os.path.join(folder, "pixel_out_k%d.hex" % k), variant)
+    counts = [len(pixel_in), len(mode_info), len(pixel_out), len(phases), len(steps), variant_first,
+              variant_beats, len(variants)]
     write_counts(os.path.join(folder, "counts.hex"), counts)
     return counts
 
@@ -493,6 +527,223 @@ def case_entropy_reset(folder):
     return counts
 
 
+def case_column_order(folder):
+    """Two frames three superblocks wide and three high. Frame 0 has no packet of
+    its own, so its edge streams are all zero and its superblocks are sent to the
+    engines at the pixel rate, faster than the engines filter. Superblocks 3 and
+    6 then both wait for column 0 while superblock 0 still runs. Frame 1 is
+    filtered, with superblock 0 of 4x4 blocks and two superblocks without edges."""
+    rng = random.Random(1013)
+    passed = new_frame(rng, 0, 192, 192)
+    frame = new_frame(rng, 1, 192, 192)
+    plain = Record(tx_w=4, tx_h=4, uv_tx_w=3, uv_tx_h=3, block_w=4, block_h=4, skip=1, ref_frame=1)
+
+    def records(sx, sy):
+        if sy == 0:
+            return all_4x4_records(rng) if sx == 0 else [plain] * 256
+        return random_records(rng)
+
+    mode_info = frame_mode_info(frame, random_config(rng, 1, 24, 24), records)
+    results = run_checked([passed, frame], mode_info, ["ahead", "paired"])
+    pixel_in = all_in([passed, frame])
+    steps = [step(STEP_SEND, len(pixel_in), len(mode_info)),
+             step(STEP_TAKEN_BEFORE, 7 * model.SUPERBLOCK_BEATS, 0)]
+    return write_scripted(folder, pixel_in, mode_info, all_out(results), [(0, 0, 0)], steps)
+
+
+def fill_steps(frame, rng, base=480, rise=6):
+    """Flat 32x32 luma and 16x16 chroma squares, each a little above the one
+    left of it and above it, so every edge between them takes the widest filter."""
+    for index, plane in enumerate(frame.planes):
+        size = 32 if index == 0 else 16
+        for y, row in enumerate(plane):
+            for x in range(len(row)):
+                row[x] = base + rise * (x // size + y // size) + rng.randint(-1, 1)
+
+
+def case_skip_edges(folder):
+    """Skipped inter blocks with 32x32 transforms: x = 32 and y = 32 lie between
+    two blocks in one half of a superblock and inside one block in the other."""
+    rng = random.Random(1014)
+
+    def skipped(width, height):
+        return Record(tx_w=3, tx_h=3, uv_tx_w=2, uv_tx_h=2, block_w=width, block_h=height, skip=1,
+                      ref_frame=1, mode_type=1)
+
+    quarter = skipped(3, 3)
+    wide = skipped(4, 3)
+    tall = skipped(3, 4)
+
+    # Superblock 0 splits its upper or lower half, superblock 1 its left or right one
+    def grid(split_first, split_second):
+        upper = [quarter if split_first else wide] * 128 + [wide if split_first else quarter] * 128
+        left = [quarter if (i % 16 < 8) == split_second else tall for i in range(256)]
+        return [upper, left]
+
+    layouts = [grid(True, True), grid(False, False)]
+    all_split = [[quarter] * 256, [quarter] * 256]
+    all_merged = [[wide] * 256, [tall] * 256]
+
+    frames = []
+    configs = []
+    for k in range(2):
+        frame = model.Frame(10 + k, 16, 8)
+        fill_steps(frame, rng)
+        frames.append(frame)
+        configs.append(FilterConfig(number=frame.number, width8=16, height8=8, levels=[40, 40, 36, 36]))
+
+    def stream(records_of_frame):
+        beats = []
+        for frame, config, layout in zip(frames, configs, records_of_frame):
+            beats += frame_mode_info(frame, config, lambda sx, sy: layout[sx])
+        return beats
+
+    mode_info = stream(layouts)
+
+    # Each half decides the result: filtering both halves alike changes the output
+    expected = all_out(model.run(frames, mode_info))
+    for name, wrong in (("split", [all_split] * 2), ("merged", [all_merged] * 2)):
+        if all_out(model.run(frames, stream(wrong))) == expected:
+            raise AssertionError("skip_edges: the %s layouts give the same output" % name)
+    return write_ordinary(folder, frames, mode_info, ["paired", "paired"])
+
+
+def case_late_packet(folder):
+    """A packet sent only after its frame's first beat waits at the port, then a
+    frame whose packet is lost, closed by a packet of size 0, and a frame whose
+    own packet follows that closing packet."""
+    rng = random.Random(1015)
+    late = new_frame(rng, 3, 128, 128)
+    lost = new_frame(rng, 4, 192, 128)
+    after = new_frame(rng, 5, 128, 64)
+
+    def records(sx, sy):
+        return random_records(rng)
+
+    late_mode_info = frame_mode_info(late, random_config(rng, 3, 16, 16), records)
+    closing = model.packet_beats(FilterConfig(number=5, width8=0, height8=0))
+    after_mode_info = frame_mode_info(after, random_config(rng, 5, 16, 8), records)
+    mode_info = late_mode_info + closing + after_mode_info
+    results = run_checked([late, lost, after], mode_info, ["paired", "ahead", "paired"])
+    if results[2].pixel_out() == model.pixel_out_beats(after):
+        raise AssertionError("late_packet: the last frame is the same unfiltered")
+
+    late_in = len(model.pixel_in_beats(late))
+    lost_in = late_in + len(model.pixel_in_beats(lost))
+    late_out = len(results[0].pixel_out())
+    lost_out = late_out + len(results[1].pixel_out())
+    pixel_in = all_in([late, lost, after])
+    steps = [step(STEP_SEND, late_in, 0),
+             step(STEP_DELAY, 3000),
+             step(STEP_SEND, late_in, len(late_mode_info)),
+             step(STEP_WAIT_OUT, late_out),
+             step(STEP_SEND, lost_in, len(late_mode_info)),
+             step(STEP_DELAY, 3000),
+             step(STEP_SEND, lost_in, len(late_mode_info) + len(closing)),
+             step(STEP_WAIT_OUT, lost_out),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(results), [(0, 0, 0)], steps)
+
+
+def case_reset_lost_packet(folder):
+    """A core reset, then an entropy reset, each losing the packet of the next
+    frame, which differs in size from the frame before and is not a multiple of
+    64 wide. Each such frame leaves unfiltered with its own output window."""
+    rng = random.Random(1016)
+    sizes = [(192, 128), (200, 136), (128, 128), (136, 200), (128, 64)]
+    frames = [new_frame(rng, 5 + k, width, height) for k, (width, height) in enumerate(sizes)]
+    configs = [random_config(rng, frame.number, frame.width8, frame.height8) for frame in frames]
+    packets = [model.packet_beats(config) for config in configs]
+    streams = [superblock_streams(frame, lambda sx, sy: random_records(rng)) for frame in frames]
+    early = CORE_RESET_EARLY_BEATS
+
+    # Phase 1: frame 5 and its mode info, then P(6) and the first beats of frame
+    # 6's records, which the core reset loses
+    phase1_in = all_in(frames[:2])
+    phase1_mi = packets[0] + streams[0] + packets[1] + streams[1][:early]
+    phase1_out = all_out(run_checked(frames[:1], phase1_mi, ["paired"]))
+
+    # Phase 2: frames 6 to 9. P(8) and the first beats of frame 8's records are
+    # taken before the entropy reset, with the input held at the end of frame 7.
+    before_entropy_reset = streams[1][early:] + packets[2] + streams[2] + packets[3] + streams[3][:early]
+    after_entropy_reset = streams[3][early:] + packets[4] + streams[4]
+    phase2_in = all_in(frames[1:])
+    phase2_mi = before_entropy_reset + after_entropy_reset
+    seen_mi = streams[1][early:] + packets[2] + streams[2] + after_entropy_reset
+    outcomes = ["ahead", "paired", "ahead", "paired"]
+    phase2_results = run_checked(frames[1:], seen_mi, outcomes)
+    phase2_out = all_out(phase2_results)
+
+    # Had their packets arrived, frames 6 and 8 would leave filtered
+    kept_mi = [beat for index in range(1, 5) for beat in packets[index] + streams[index]]
+    kept = run_checked(frames[1:], kept_mi, ["paired"] * 4)
+    for index in (0, 2):
+        if kept[index].pixel_out() == phase2_results[index].pixel_out():
+            raise AssertionError("reset_lost_packet: frame %d is the same filtered"
+                                 % frames[1 + index].number)
+
+    # Frame 7 was in flight at the entropy reset
+    variants = [all_out(run_checked(frames[1:], seen_mi, outcomes, {1: cut}))[
+        len(phase2_results[0].pixel_out()):][:len(phase2_results[1].pixel_out())]
+        for cut in range(frames[2].superblocks + 1)]
+    variant_first = len(phase1_out) + len(phase2_results[0].pixel_out())
+
+    pixel_in = phase1_in + phase2_in
+    mode_info = phase1_mi + phase2_mi
+    phases = [(0, 0, 0), (len(phase1_in), len(phase1_mi), len(phase1_out))]
+    frame5_in = frames[0].superblocks * model.SUPERBLOCK_BEATS
+    frame7_in = len(phase1_in) + (frames[1].superblocks + frames[2].superblocks) * model.SUPERBLOCK_BEATS
+    entropy_reset_mi = len(phase1_mi) + len(before_entropy_reset)
+    steps = [step(STEP_SEND, frame5_in + 16, len(phase1_mi)),
+             step(STEP_WAIT_IN, frame5_in + 16, len(phase1_mi)),
+             step(STEP_WAIT_OUT, CORE_RESET_AFTER_OUT),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, frame7_in, entropy_reset_mi),
+             step(STEP_WAIT_IN, frame7_in, entropy_reset_mi),
+             step(STEP_DELAY, 200),
+             step(STEP_ENTROPY_RESET, entropy_reset_mi),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, phase1_out + phase2_out, phases, steps, variants,
+                          variant_first)
+
+
+def case_reset_timing(folder):
+    """Core reset and then entropy reset, each falling a quarter period after an
+    edge while valid is high, and the next beats offered in the first cycle
+    after release."""
+    rng = random.Random(1017)
+    sizes = [(128, 128), (192, 128), (192, 128), (128, 64)]
+    frames = [new_frame(rng, k, width, height) for k, (width, height) in enumerate(sizes)]
+    mode_infos = [frame_mode_info(frame, random_config(rng, frame.number, frame.width8, frame.height8),
+                                  lambda sx, sy: random_records(rng)) for frame in frames]
+
+    phase1_in = all_in(frames[:2])
+    phase1_mi = mode_infos[0] + mode_infos[1]
+    phase1_out = all_out(run_checked(frames[:2], phase1_mi, ["paired", "paired"]))
+
+    # Frame 2 is in flight at the entropy reset, and P(3) follows the release
+    phase2_in = all_in(frames[2:])
+    phase2_mi = mode_infos[2] + mode_infos[3]
+    phase2_results = run_checked(frames[2:], phase2_mi, ["paired", "paired"])
+    variants = [all_out(run_checked(frames[2:], phase2_mi, ["paired", "paired"], {0: cut}))[
+        :len(phase2_results[0].pixel_out())] for cut in range(frames[2].superblocks + 1)]
+
+    pixel_in = phase1_in + phase2_in
+    mode_info = phase1_mi + phase2_mi
+    phases = [(0, 0, 0), (len(phase1_in), len(phase1_mi), len(phase1_out))]
+    frame0_in = len(model.pixel_in_beats(frames[0]))
+    records_start = len(phase1_mi) + model.PACKET_BEATS + 1 + model.RECORD_BEATS
+    steps = [step(STEP_HOLD_VALID, 1),
+             step(STEP_SEND, len(phase1_in), len(phase1_mi)),
+             step(STEP_WAIT_IN, frame0_in + 500, 0),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, len(pixel_in), len(mode_info)),
+             step(STEP_WAIT_IN, len(phase1_in) + model.SUPERBLOCK_BEATS + 100, records_start + 40),
+             step(STEP_ENTROPY_RESET, len(phase1_mi) + len(mode_infos[2]))]
+    return write_scripted(folder, pixel_in, mode_info, phase1_out + all_out(phase2_results), phases, steps,
+                          variants, len(phase1_out))
+
+
 CASES = {
     "workload": case_workload,
     "random_sizes": case_random_sizes,
@@ -506,6 +757,11 @@ CASES = {
     "narrow_rate": case_narrow_rate,
     "unpaired": case_unpaired,
     "random_modes": case_random_modes,
+    "column_order": case_column_order,
+    "late_packet": case_late_packet,
+    "skip_edges": case_skip_edges,
+    "reset_lost_packet": case_reset_lost_packet,
+    "reset_timing": case_reset_timing,
 }
 
 

@@ -237,6 +237,53 @@ def test_edges():
     check("Cr on", edge_grid(config, lambda r, c: Record(), 2, 1, deltas)[1][1], 1 << 6 | 29)
 
 
+def test_skip_block_edges():
+    # AV1 filters a transform edge inside a skipped inter block only where it is
+    # also an edge of the block (7.14.2: isTxEdge and (isBlockEdge or not skip or
+    # isIntra)). All blocks below are skipped inter blocks with 32x32 transforms
+    # (16x16 in chroma), so every expected byte follows from the block sizes.
+    config = FilterConfig(width8=8, height8=8, levels=[40, 40, 36, 36])
+    luma_edge = 3 << 6 | 40
+    chroma_edge = 2 << 6 | 36
+
+    def skipped(width, height, skip=1):
+        return Record(tx_w=3, tx_h=3, uv_tx_w=2, uv_tx_h=2, block_w=width, block_h=height,
+                      skip=skip, ref_frame=1, mode_type=1)
+
+    quarter = skipped(3, 3)
+    wide = skipped(4, 3)
+    tall = skipped(3, 4)
+
+    # Two 32x32 blocks above one 64x32 block: x = 32 is a block edge only above
+    def horizontal_a(r, c):
+        return quarter if r < 8 else wide
+    grid = edge_grid(config, horizontal_a, 0, 0)
+    check("x = 32 between two blocks", [grid[r][8] for r in range(8)], [luma_edge] * 8)
+    check("x = 32 inside 64x32", [grid[r][8] for r in range(8, 16)], [0] * 8)
+    check("x = 16 no transform edge", [grid[r][4] for r in range(16)], [0] * 16)
+    grid = edge_grid(config, horizontal_a, 0, 1)
+    check("y = 32 top of 64x32", grid[8], [luma_edge] * 16)
+    grid = edge_grid(config, horizontal_a, 1, 0)
+    check("Cb x = 16 between two blocks", [grid[r][4] for r in range(4)], [chroma_edge] * 4)
+    check("Cb x = 16 inside 64x32", [grid[r][4] for r in range(4, 8)], [0] * 4)
+
+    # Two 32x32 blocks beside one 32x64 block: y = 32 is a block edge only left
+    def vertical_a(r, c):
+        return quarter if c < 8 else tall
+    grid = edge_grid(config, vertical_a, 0, 1)
+    check("y = 32 between two blocks", grid[8][:8], [luma_edge] * 8)
+    check("y = 32 inside 32x64", grid[8][8:], [0] * 8)
+    grid = edge_grid(config, vertical_a, 0, 0)
+    check("x = 32 left of 32x64", [grid[r][8] for r in range(16)], [luma_edge] * 16)
+    grid = edge_grid(config, vertical_a, 2, 1)
+    check("Cr y = 16 between two blocks", grid[4][:4], [chroma_edge] * 4)
+    check("Cr y = 16 inside 32x64", grid[4][4:], [0] * 4)
+
+    # With a residual the inner transform edge is filtered
+    grid = edge_grid(config, lambda r, c: skipped(4, 3, skip=0), 0, 0)
+    check("x = 32 inside coded 64x32", [grid[r][8] for r in range(16)], [luma_edge] * 16)
+
+
 # -----------------------------------------------------------------------------
 # Output windows and beats
 # -----------------------------------------------------------------------------
@@ -320,6 +367,12 @@ def test_pairing():
     check("orphans and resync", pairing([frame(2)], superblock(1) + [5, 7] + packet(2)
                                         + superblock(7) + superblock(2, 1, 1) + superblock(2)),
           ["paired"])
+    # A closing packet (size 0) leaves a frame of the number before it unpaired,
+    # and the frame of its own number goes on to its own packet.
+    check("closing packet", pairing([frame(4), frame(5)], packet(5, 0, 0) + packet(5) + superblock(5)),
+          ["ahead", "paired"])
+    check("closing packet stale", pairing([frame(6)], packet(5, 0, 0) + packet(6) + superblock(6)),
+          ["paired"])
     infos = model.pair_frames([frame(2)], model.parse_mode_info(packet(2) + superblock(7)
                                                                 + superblock(2)))
     check("resync keeps own records", infos[0].filtered, [[True]])
@@ -330,6 +383,13 @@ def test_pairing():
     except ValueError:
         waited = True
     check("only a stale packet waits forever", waited, True)
+
+    try:
+        pairing([frame(5)], packet(5, 0, 0))
+        waited = False
+    except ValueError:
+        waited = True
+    check("only a closing packet waits forever", waited, True)
 
 
 # -----------------------------------------------------------------------------
@@ -427,7 +487,7 @@ def test_block():
 
 def main():
     for test in (test_strength, test_narrow, test_wide_hand, test_wide_random, test_levels,
-                 test_edges, test_windows, test_packets, test_pairing, test_block):
+                 test_edges, test_skip_block_edges, test_windows, test_packets, test_pairing, test_block):
         count = len(failures)
         test()
         print("%-18s %s" % (test.__name__, "ok" if len(failures) == count else "FAILED"))

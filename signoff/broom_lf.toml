@@ -67,6 +67,18 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ============================================================================
+# Bench
+# ============================================================================
+
+# The design's twelve runs, and the runs of the second design review as a
+# second bench of the same top
+[[extra_bench]]
+top      = "broom_lf_tb"
+files    = ["tb/broom_lf_tb.sv"]
+plusargs = ["+test=column_order", "+test=late_packet", "+test=skip_edges", "+test=reset_lost_packet",
+            "+test=reset_timing"]
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -83,6 +95,11 @@ scheme = "reset"
 from   = ["core_rst_n", "entropy_rst_n"]
 modes  = ["shift"]
 reason = "asynchronous reset pins in shift, with no bypass of the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_reset.u_core_sync.u_second*"]
+reason = "synchronized core reset into a two-flop synchronizer of the entropy clock, which holds the FIFO write side in reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -18,6 +18,8 @@ module broom_lf_tb;
   localparam int  MAX_VARIANTS         = 64;
   localparam int  MAX_UNITS            = 1024;
   localparam int  MAX_COUNTS           = 16;
+  localparam int  MAX_SCRIPT_LINES     = 64;
+  localparam int  MAX_PHASES           = 8;
   localparam int  SCAN_BITS            = broom_lf_pkg::SCAN_CHAINS;
 
   localparam real ENTROPY_PERIOD_NS    = 1.25;
@@ -29,6 +31,26 @@ module broom_lf_tb;
   localparam int  STALL_CYCLES         = 6000;
   localparam int  STALL_EVERY_BEATS    = 1500;
   localparam int  BURST_CYCLES         = 1200;
+
+  // Edges of a port's clock after its reset pin falls at which the port may
+  // still take a beat (Broom-LF Interface, section 6). The logic behind the port
+  // is not reset before the edge that follows them.
+  localparam int  PIXEL_IN_RESET_EDGES       = 3;
+  localparam int  PIXEL_OUT_RESET_EDGES      = 4;
+  localparam int  MODE_INFO_RESET_EDGES      = 3;
+  localparam int  MODE_INFO_CORE_RESET_EDGES = 6;
+  localparam int  READY_FAULT_MESSAGES       = 4;
+
+  // Script steps of a scripted case
+  localparam int  STEP_SEND          = 1;
+  localparam int  STEP_WAIT_IN       = 2;
+  localparam int  STEP_WAIT_OUT      = 3;
+  localparam int  STEP_DELAY         = 4;
+  localparam int  STEP_CORE_RESET    = 5;
+  localparam int  STEP_ENTROPY_RESET = 6;
+  localparam int  STEP_HOLD_VALID    = 7;
+  localparam int  STEP_TAKEN_BEFORE  = 8;
+  localparam int  STEP_PHASE         = 15;
 
   // ==========================================================================
   // DUT
@@ -101,6 +123,8 @@ module broom_lf_tb;
   real   entropy_drive_ns;
 
   bit    stress         = 1'b0;
+  bit    scripted       = 1'b0;
+  bit    hold_valid     = 1'b0;
   bit    setup_done     = 1'b0;
   bit    draining       = 1'b0;
   bit    finished       = 1'b0;
@@ -111,6 +135,7 @@ module broom_lf_tb;
   logic [167:0] expected_memory  [MAX_OUT_BEATS];
   logic [167:0] variant_memory   [MAX_VARIANT_BEATS];
   logic [31:0]  counts           [MAX_COUNTS];
+  logic [63:0]  script_memory    [MAX_SCRIPT_LINES];
 
   // Output units in expected beat order
   int unit_count          = 0;
@@ -122,6 +147,21 @@ module broom_lf_tb;
   int unit_sy         [MAX_UNITS];
   int unit_rows       [MAX_UNITS];
   int unit_last_cycle [MAX_UNITS];
+  real unit_last_ns   [MAX_UNITS];
+  bit  unit_frame_end [MAX_UNITS];
+  int  unit_frame_out [MAX_UNITS];
+
+  // Phases of a scripted case: first input, mode-info and output beat, first unit
+  int phase_count = 0;
+  int script_lines = 0;
+  int phase_pixel [MAX_PHASES];
+  int phase_mode  [MAX_PHASES];
+  int phase_out   [MAX_PHASES];
+  int phase_unit  [MAX_PHASES];
+
+  // Time each input beat was taken, -1 before
+  real pixel_taken_ns [MAX_PIXEL_BEATS];
+  real mode_taken_ns  [MAX_MODE_BEATS];
 
   // Stream windows, each driver presents beats next .. stop - 1
   int pixel_next = 0;
@@ -135,6 +175,7 @@ module broom_lf_tb;
   // First-frame variants of the entropy reset
   int variant_count = 0;
   int variant_beats = 0;
+  int variant_first = 0;
   bit variant_alive [MAX_VARIANTS];
 
   // Cycle counts and watchdogs
@@ -143,6 +184,22 @@ module broom_lf_tb;
   int  idle_cycles           = 0;
   real core_reset_fall_ns    = -1.0;
   real entropy_reset_fall_ns = -1.0;
+  real core_quarter_ns;
+  real entropy_quarter_ns;
+
+  // Last rising edge of each clock, and ready changes away from it
+  real core_rise_ns          = -1.0;
+  real entropy_rise_ns       = -1.0;
+  int  ready_faults          = 0;
+  string first_ready_fault   = "";
+
+  // Edges and beats taken since each reset pin fell
+  int  core_reset_core_edges     = 0;
+  int  core_reset_entropy_edges  = 0;
+  int  entropy_reset_edges       = 0;
+  int  pixel_taken_in_core_reset = 0;
+  int  mode_taken_in_core_reset  = 0;
+  int  mode_taken_in_entropy_reset = 0;
 
   // ==========================================================================
   // Failure
@@ -179,6 +236,8 @@ module broom_lf_tb;
     core_drive_ns    = high_ns;
     entropy_pin_ns   = ENTROPY_PERIOD_NS / 8.0;
     entropy_drive_ns = ENTROPY_PERIOD_NS / 2.0;
+    core_quarter_ns    = real'(period_ps / 4) / 1000.0;
+    entropy_quarter_ns = ENTROPY_PERIOD_NS / 4.0;
 
     core_clk = 1'b0;
     forever begin
@@ -204,12 +263,26 @@ module broom_lf_tb;
     core_cycle <= core_cycle + 1;
   end
 
+  always @(posedge core_clk) begin
+    core_rise_ns = $realtime;
+  end
+
+  always @(posedge entropy_clk) begin
+    entropy_rise_ns = $realtime;
+  end
+
   always @(negedge core_rst_n) begin
-    core_reset_fall_ns = $realtime;
+    core_reset_fall_ns        = $realtime;
+    core_reset_core_edges     = 0;
+    core_reset_entropy_edges  = 0;
+    pixel_taken_in_core_reset = 0;
+    mode_taken_in_core_reset  = 0;
   end
 
   always @(negedge entropy_rst_n) begin
-    entropy_reset_fall_ns = $realtime;
+    entropy_reset_fall_ns       = $realtime;
+    entropy_reset_edges         = 0;
+    mode_taken_in_entropy_reset = 0;
   end
 
   // ==========================================================================
@@ -361,6 +434,7 @@ module broom_lf_tb;
     int columns;
     int rows;
     int unit_beats;
+    int frame_out;
 
     beat        = in_first;
     out_beat    = out_base;
@@ -381,6 +455,7 @@ module broom_lf_tb;
         first_frame_columns = columns;
       end
 
+      frame_out = out_beat;
       for (int sy = 0; sy < rows; sy++) begin
         for (int sx = 0; sx < columns; sx++) begin
           unit_beats = 4 * (luma_rows(sy, rows) + chroma_rows(sy, rows));
@@ -395,10 +470,16 @@ module broom_lf_tb;
             unit_sy[unit_count]         = sy;
             unit_rows[unit_count]       = rows;
             unit_last_cycle[unit_count] = -1;
+            unit_last_ns[unit_count]    = -1.0;
+            unit_frame_end[unit_count]  = 1'b0;
+            unit_frame_out[unit_count]  = frame_out;
             unit_count++;
           end
           out_beat += unit_beats;
         end
+      end
+      if (out_beat <= out_limit) begin
+        unit_frame_end[unit_count - 1] = 1'b1;
       end
 
       superblocks += columns * rows;
@@ -489,6 +570,7 @@ module broom_lf_tb;
       @(posedge core_clk);
       taken = (pixel_in_valid === 1'b1 && pixel_in_ready === 1'b1);
       if (taken) begin
+        pixel_taken_ns[pixel_next] = $realtime;
         pixel_next++;
         idle_cycles = 0;
         if (stress) begin
@@ -500,10 +582,12 @@ module broom_lf_tb;
         end
       end
 
+      // With hold_valid the next beat stays offered through a reset, and a jump
+      // of pixel_next in the reset brings the new phase's first beat.
       #(core_drive_ns);
-      if (core_rst_n !== 1'b1) begin
+      if (core_rst_n !== 1'b1 && !hold_valid) begin
         pixel_in_valid = 1'b0;
-      end else if (pixel_in_valid === 1'b1 && !taken) begin
+      end else if (pixel_in_valid === 1'b1 && !taken && !hold_valid) begin
         // stalled beat stays as it is
       end else if (gap > 0) begin
         gap--;
@@ -536,6 +620,7 @@ module broom_lf_tb;
       @(posedge entropy_clk);
       taken = (mode_info_valid === 1'b1 && mode_info_ready === 1'b1);
       if (taken) begin
+        mode_taken_ns[mode_next] = $realtime;
         mode_next++;
         idle_cycles = 0;
         if (stress) begin
@@ -548,9 +633,9 @@ module broom_lf_tb;
       end
 
       #(entropy_drive_ns);
-      if (entropy_rst_n !== 1'b1) begin
+      if (entropy_rst_n !== 1'b1 && !hold_valid) begin
         mode_info_valid = 1'b0;
-      end else if (mode_info_valid === 1'b1 && !taken) begin
+      end else if (mode_info_valid === 1'b1 && !taken && !hold_valid) begin
         // stalled beat stays as it is
       end else if (gap > 0) begin
         gap--;
@@ -582,6 +667,7 @@ module broom_lf_tb;
     string        difference;
     bit           matched;
     int           first_alive;
+    int           variant_beat;
 
     wait (setup_done);
     random_state    = 32'h5eed_0001 ^ seed;
@@ -620,15 +706,16 @@ module broom_lf_tb;
                          pixel_out_frame, pixel_out_start));
         end
 
-        if (out_next < variant_beats) begin
-          matched     = 1'b0;
-          first_alive = -1;
+        if (out_next >= variant_first && out_next < variant_first + variant_beats) begin
+          variant_beat = out_next - variant_first;
+          matched      = 1'b0;
+          first_alive  = -1;
           for (int k = 0; k < variant_count; k++) begin
             if (variant_alive[k]) begin
               if (first_alive < 0) begin
                 first_alive = k;
               end
-              if (variant_memory[k * variant_beats + out_next] === got) begin
+              if (variant_memory[k * variant_beats + variant_beat] === got) begin
                 matched = 1'b1;
               end else begin
                 variant_alive[k] = 1'b0;
@@ -636,14 +723,14 @@ module broom_lf_tb;
             end
           end
           if (!matched) begin
-            fail($sformatf("first frame matches no variant at %s: against variant k%0d %s",
+            fail($sformatf("frame in flight at the entropy reset matches no variant at %s: against variant k%0d %s",
                            beat_place(out_next), first_alive,
-                           beat_difference(variant_memory[first_alive * variant_beats + out_next], got)));
+                           beat_difference(variant_memory[first_alive * variant_beats + variant_beat], got)));
           end
-          if (out_next == variant_beats - 1) begin
+          if (variant_beat == variant_beats - 1) begin
             for (int k = 0; k < variant_count; k++) begin
               if (variant_alive[k]) begin
-                $display("first frame equals variant k%0d", k);
+                $display("frame in flight at the entropy reset equals variant k%0d", k);
               end
             end
           end
@@ -656,6 +743,11 @@ module broom_lf_tb;
 
         if (out_unit < unit_count && out_next == unit_end_beat[out_unit] - 1) begin
           unit_last_cycle[out_unit] = core_cycle;
+          unit_last_ns[out_unit]    = $realtime;
+          if (unit_frame_end[out_unit]) begin
+            $display("frame %0d out whole: output beats %0d to %0d checked, core cycle %0d", unit_frame[out_unit],
+                     unit_frame_out[out_unit], out_next, core_cycle);
+          end
           out_unit++;
         end
         out_next++;
@@ -694,28 +786,100 @@ module broom_lf_tb;
   // Reset and handshake assertions
   // ==========================================================================
 
-  // No port may take a beat while its domain is in reset. The synchronizers assert
-  // asynchronously, so ready must already be low at the first edge after a pin falls.
+  // No port may take a beat at an edge where the logic behind it is in reset.
+  // Each edge while a pin is low is counted, with the beats taken at it, and
+  // from the first edge at which the logic may be in reset the port must refuse.
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0 && core_reset_fall_ns < $realtime) begin
-      assert (pixel_in_ready === 1'b0)
-      else fail($sformatf("pixel_in_ready is %b while core_rst_n is low", pixel_in_ready));
-    end
-  end
-
-  // Valid registers reset at the first edge, so the second edge onwards must see it low.
-  always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0 && core_reset_fall_ns + core_period_ns < $realtime) begin
-      assert (pixel_out_valid === 1'b0)
-      else fail($sformatf("pixel_out_valid is %b while core_rst_n is low", pixel_out_valid));
+    if (core_rst_n === 1'b0 && core_reset_fall_ns >= 0.0) begin
+      core_reset_core_edges++;
+      if (pixel_in_valid === 1'b1 && pixel_in_ready === 1'b1) begin
+        pixel_taken_in_core_reset++;
+      end
+      if (core_reset_core_edges > PIXEL_IN_RESET_EDGES) begin
+        assert (pixel_in_ready === 1'b0)
+        else fail($sformatf("pixel_in_ready is %b at core_clk edge %0d after core_rst_n fell", pixel_in_ready,
+                            core_reset_core_edges));
+      end
+      if (core_reset_core_edges > PIXEL_OUT_RESET_EDGES) begin
+        assert (pixel_out_valid === 1'b0)
+        else fail($sformatf("pixel_out_valid is %b at core_clk edge %0d after core_rst_n fell", pixel_out_valid,
+                            core_reset_core_edges));
+      end
     end
   end
 
   always @(posedge entropy_clk) begin
-    if ((entropy_rst_n === 1'b0 && entropy_reset_fall_ns < $realtime)
-        || (core_rst_n === 1'b0 && core_reset_fall_ns < $realtime)) begin
-      assert (mode_info_ready === 1'b0)
-      else fail($sformatf("mode_info_ready is %b while a reset pin is low", mode_info_ready));
+    if (core_rst_n === 1'b0 && core_reset_fall_ns >= 0.0) begin
+      core_reset_entropy_edges++;
+      if (mode_info_valid === 1'b1 && mode_info_ready === 1'b1) begin
+        mode_taken_in_core_reset++;
+      end
+      if (core_reset_entropy_edges > MODE_INFO_CORE_RESET_EDGES) begin
+        assert (mode_info_ready === 1'b0)
+        else fail($sformatf("mode_info_ready is %b at entropy_clk edge %0d after core_rst_n fell", mode_info_ready,
+                            core_reset_entropy_edges));
+      end
+    end
+    if (entropy_rst_n === 1'b0 && entropy_reset_fall_ns >= 0.0) begin
+      entropy_reset_edges++;
+      if (mode_info_valid === 1'b1 && mode_info_ready === 1'b1) begin
+        mode_taken_in_entropy_reset++;
+      end
+      if (entropy_reset_edges > MODE_INFO_RESET_EDGES) begin
+        assert (mode_info_ready === 1'b0)
+        else fail($sformatf("mode_info_ready is %b at entropy_clk edge %0d after entropy_rst_n fell",
+                            mode_info_ready, entropy_reset_edges));
+      end
+    end
+  end
+
+  // Beats taken in each reset, against the edges the interface allows
+  always @(posedge core_rst_n) begin
+    if (setup_done) begin
+      $display("core_rst_n low for %0d core_clk edges: %0d pixel beats taken (at most %0d), %0d mode-info beats (at most %0d)",
+               core_reset_core_edges, pixel_taken_in_core_reset, PIXEL_IN_RESET_EDGES, mode_taken_in_core_reset,
+               MODE_INFO_CORE_RESET_EDGES);
+      if (pixel_taken_in_core_reset > PIXEL_IN_RESET_EDGES
+          || mode_taken_in_core_reset > MODE_INFO_CORE_RESET_EDGES) begin
+        fail("more beats taken during the core reset than its latency allows");
+      end
+    end
+  end
+
+  always @(posedge entropy_rst_n) begin
+    if (setup_done) begin
+      $display("entropy_rst_n low for %0d entropy_clk edges: %0d mode-info beats taken (at most %0d)",
+               entropy_reset_edges, mode_taken_in_entropy_reset, MODE_INFO_RESET_EDGES);
+      if (mode_taken_in_entropy_reset > MODE_INFO_RESET_EDGES) begin
+        fail("more mode-info beats taken during the entropy reset than its latency allows");
+      end
+    end
+  end
+
+  // A ready output may change only in the time step of a rising edge of its own
+  // clock. A change between edges, such as a fall straight from a reset pin, can
+  // be seen differently by the registers of the sender. A fault is reported at
+  // once and fails the run at its end, so the run's other checks still report.
+  task automatic ready_fault(input string name, input logic value, input string clock, input real edge_ns);
+    ready_faults++;
+    if (first_ready_fault == "") begin
+      first_ready_fault = $sformatf("%s changed to %b at %.3f ns", name, value, $realtime);
+    end
+    if (ready_faults <= READY_FAULT_MESSAGES) begin
+      $display("BENCH FAIL %s: %s changed to %b at %.3f ns, between %s edges (last rising edge %.3f ns)",
+               test_name, name, value, $realtime, clock, edge_ns);
+    end
+  endtask
+
+  always @(pixel_in_ready) begin
+    if (core_rise_ns >= 0.0 && $realtime != core_rise_ns) begin
+      ready_fault("pixel_in_ready", pixel_in_ready, "core_clk", core_rise_ns);
+    end
+  end
+
+  always @(mode_info_ready) begin
+    if (entropy_rise_ns >= 0.0 && $realtime != entropy_rise_ns) begin
+      ready_fault("mode_info_ready", mode_info_ready, "entropy_clk", entropy_rise_ns);
     end
   end
 
@@ -786,6 +950,194 @@ module broom_lf_tb;
   endtask
 
   // ==========================================================================
+  // Scripted cases
+  // ==========================================================================
+
+  // A scripted case lists its phases first and then its steps, one line each:
+  // {step[63:60], a[59:40], b[39:20], c[19:0]}. A phase line holds the first
+  // input, mode-info and output beat of the phase. A core reset continues with
+  // the next phase, which drops what the one before had left.
+
+  int  resets_done = 0;
+  bit  reset_is_core [4];
+  real reset_release_ns [4];
+  int  reset_pixel [4];
+  int  reset_mode  [4];
+
+  task automatic load_script(input int lines);
+    string path;
+
+    path = case_file("script.hex");
+    require_file(path);
+    if (lines >= MAX_SCRIPT_LINES) begin
+      fail($sformatf("%s: %0d lines exceed the bench limit", path, lines));
+    end
+    for (int i = 0; i <= lines; i++) begin
+      script_memory[i] = '1;
+    end
+    $readmemh(path, script_memory);
+    if (lines > 0 && script_memory[lines - 1] === '1) begin
+      fail($sformatf("%s has fewer than %0d lines", path, lines));
+    end
+    if (script_memory[lines] !== '1) begin
+      fail($sformatf("%s has more than %0d lines", path, lines));
+    end
+    script_lines = lines;
+  endtask
+
+  function automatic int step_field(input int line, input int field);
+    case (field)
+      0: return int'(script_memory[line][63:60]);
+      1: return int'(script_memory[line][59:40]);
+      2: return int'(script_memory[line][39:20]);
+      default: return int'(script_memory[line][19:0]);
+    endcase
+  endfunction
+
+  // The pins change a quarter period after an edge, with valid high on both
+  // ports when hold_valid is set. The drivers present the next phase's first
+  // beats in the first cycle after release.
+  task automatic script_core_reset(input int phase);
+    if (phase <= 0 || phase >= phase_count) begin
+      fail($sformatf("core reset continues with phase %0d of %0d", phase, phase_count));
+    end
+    @(posedge core_clk);
+    #(core_quarter_ns);
+    if (hold_valid && (pixel_in_valid !== 1'b1 || mode_info_valid !== 1'b1)) begin
+      fail($sformatf("valid is low on a port as core_rst_n falls (pixel %b, mode info %b), the case did not arise",
+                     pixel_in_valid, mode_info_valid));
+    end
+    core_rst_n = 1'b0;
+    $display("core_rst_n falls at %.3f ns, after %0d input, %0d mode-info and %0d output beats", $realtime,
+             pixel_next, mode_next, out_next);
+    hold_reset();
+
+    pixel_next = phase_pixel[phase];
+    pixel_stop = phase_pixel[phase];
+    mode_next  = phase_mode[phase];
+    mode_stop  = phase_mode[phase];
+    out_next   = phase_out[phase];
+    out_unit   = phase_unit[phase];
+    @(posedge core_clk);
+    #(core_quarter_ns);
+    core_rst_n = 1'b1;
+    note_release(1'b1, pixel_next, mode_next);
+  endtask
+
+  task automatic script_entropy_reset(input int mode_beat);
+    @(posedge entropy_clk);
+    #(entropy_quarter_ns);
+    if (hold_valid && mode_info_valid !== 1'b1) begin
+      fail("mode_info_valid is low as entropy_rst_n falls, the case did not arise");
+    end
+    entropy_rst_n = 1'b0;
+    $display("entropy_rst_n falls at %.3f ns, after %0d input, %0d mode-info and %0d output beats", $realtime,
+             pixel_next, mode_next, out_next);
+    hold_reset();
+
+    mode_next = mode_beat;
+    @(posedge entropy_clk);
+    #(entropy_quarter_ns);
+    entropy_rst_n = 1'b1;
+    note_release(1'b0, -1, mode_next);
+  endtask
+
+  task automatic note_release(input bit core, input int pixel_beat, input int mode_beat);
+    if (resets_done == 4) begin
+      fail("too many resets in the script");
+    end
+    reset_is_core[resets_done]    = core;
+    reset_release_ns[resets_done] = $realtime;
+    reset_pixel[resets_done]      = pixel_beat;
+    reset_mode[resets_done]       = mode_beat;
+    resets_done++;
+  endtask
+
+  // First accesses after each reset, in periods of the port's clock after release
+  task automatic report_releases();
+    real pixel_ns;
+    real mode_ns;
+
+    for (int r = 0; r < resets_done; r++) begin
+      mode_ns = mode_taken_ns[reset_mode[r]];
+      if (mode_ns < reset_release_ns[r]) begin
+        fail($sformatf("mode-info beat %0d, the first after reset %0d, was not taken after the release",
+                       reset_mode[r], r));
+      end
+      if (reset_is_core[r]) begin
+        pixel_ns = pixel_taken_ns[reset_pixel[r]];
+        if (pixel_ns < reset_release_ns[r]) begin
+          fail($sformatf("pixel beat %0d, the first after reset %0d, was not taken after the release",
+                         reset_pixel[r], r));
+        end
+        $display("core reset released at %.3f ns: first pixel beat taken %.2f core periods later, %s",
+                 reset_release_ns[r], (pixel_ns - reset_release_ns[r]) / core_period_ns,
+                 $sformatf("first mode-info beat %.2f entropy periods later",
+                           (mode_ns - reset_release_ns[r]) / ENTROPY_PERIOD_NS));
+      end else begin
+        $display("entropy reset released at %.3f ns: first mode-info beat taken %.2f entropy periods later",
+                 reset_release_ns[r], (mode_ns - reset_release_ns[r]) / ENTROPY_PERIOD_NS);
+      end
+    end
+  endtask
+
+  // Input beats 0 to beats - 1 must all be taken before the output unit ends
+  task automatic taken_before(input int beats, input int unit);
+    wait (out_unit > unit);
+    if (pixel_taken_ns[beats - 1] < 0.0 || pixel_taken_ns[beats - 1] >= unit_last_ns[unit]) begin
+      fail($sformatf("input beats 0 to %0d were not all taken before output unit %0d ended at %.3f ns, %s",
+                     beats - 1, unit, unit_last_ns[unit], "the case did not arise"));
+    end
+    $display("input beats 0 to %0d taken by %.3f ns, before output unit %0d ended at %.3f ns (%0d core cycles later)",
+             beats - 1, pixel_taken_ns[beats - 1], unit, unit_last_ns[unit],
+             $rtoi((unit_last_ns[unit] - pixel_taken_ns[beats - 1]) / core_period_ns));
+  endtask
+
+  task automatic run_script();
+    int step;
+    int a;
+    int b;
+
+    for (int line = phase_count; line < script_lines; line++) begin
+      step = step_field(line, 0);
+      a    = step_field(line, 1);
+      b    = step_field(line, 2);
+      case (step)
+        STEP_SEND: begin
+          pixel_stop = a;
+          mode_stop  = b;
+          $display("core cycle %0d: input open to beat %0d, mode info to beat %0d (%0d and %0d taken)", core_cycle,
+                   a, b, pixel_next, mode_next);
+        end
+        STEP_WAIT_IN: begin
+          wait (pixel_next >= a && mode_next >= b);
+        end
+        STEP_WAIT_OUT: begin
+          wait (out_next >= a);
+        end
+        STEP_DELAY: begin
+          repeat (a) @(posedge core_clk);
+        end
+        STEP_CORE_RESET: begin
+          script_core_reset(a);
+        end
+        STEP_ENTROPY_RESET: begin
+          script_entropy_reset(a);
+        end
+        STEP_HOLD_VALID: begin
+          hold_valid = (a != 0);
+        end
+        STEP_TAKEN_BEFORE: begin
+          taken_before(a, b);
+        end
+        default: begin
+          fail($sformatf("script line %0d has step %0d", line, step));
+        end
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
   // Figures
   // ==========================================================================
 
@@ -843,6 +1195,10 @@ module broom_lf_tb;
     int after_in;
     int after_out;
     int wait_cycles;
+    int phase_end;
+    int phase_limit;
+    int script_cycles = 0;
+    int descriptor;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
@@ -854,7 +1210,18 @@ module broom_lf_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    stress = (test_name == "backpressure") || $test$plusargs("stress");
+    stress     = (test_name == "backpressure") || $test$plusargs("stress");
+    descriptor = $fopen(case_file("script.hex"), "r");
+    scripted   = (descriptor != 0);
+    if (scripted) begin
+      $fclose(descriptor);
+    end
+    foreach (pixel_taken_ns[i]) begin
+      pixel_taken_ns[i] = -1.0;
+    end
+    foreach (mode_taken_ns[i]) begin
+      mode_taken_ns[i] = -1.0;
+    end
 
     // power-up reset: pins fall after time 0 so that every simulator sees an edge
     #(0.05);
@@ -928,6 +1295,57 @@ module broom_lf_tb;
       mode_beats = counts[1];
       out_beats  = counts[5] + counts[3];
 
+    end else if (scripted) begin
+      load_counts(8);
+      load_pixel_in("pixel_in.hex", 0, counts[0]);
+      load_mode_info("mode_info.hex", 0, counts[1]);
+      load_expected("pixel_out.hex", 0, counts[2]);
+      load_script(counts[3] + counts[4]);
+      phase_count = counts[3];
+      if (phase_count == 0 || phase_count > MAX_PHASES) begin
+        fail($sformatf("%0d phases in the script", phase_count));
+      end
+      variant_first = counts[5];
+      variant_beats = counts[6];
+      variant_count = counts[7];
+      if (variant_count > 0) begin
+        load_variants(variant_count, variant_beats);
+      end
+
+      // Units of each phase; a phase cut by a core reset lists only the output
+      // up to the next phase.
+      superblocks = 0;
+      for (int k = 0; k < phase_count; k++) begin
+        if (step_field(k, 0) != STEP_PHASE) begin
+          fail($sformatf("script line %0d is not a phase", k));
+        end
+        phase_pixel[k] = step_field(k, 1);
+        phase_mode[k]  = step_field(k, 2);
+        phase_out[k]   = step_field(k, 3);
+      end
+      for (int k = 0; k < phase_count; k++) begin
+        phase_end      = (k + 1 < phase_count) ? phase_pixel[k + 1] : counts[0];
+        phase_limit    = (k + 1 < phase_count) ? phase_out[k + 1] : counts[2];
+        phase_unit[k]  = unit_count;
+        add_units(phase_pixel[k], phase_end, phase_out[k], phase_limit, out_end, more_superblocks);
+        if (out_end < phase_limit || (k + 1 == phase_count && out_end != counts[2])) begin
+          fail($sformatf("phase %0d frames give %0d output beats, the case lists %0d", k, out_end - phase_out[k],
+                         phase_limit - phase_out[k]));
+        end
+        superblocks += more_superblocks;
+      end
+      for (int line = phase_count; line < script_lines; line++) begin
+        if (step_field(line, 0) == STEP_DELAY) begin
+          script_cycles += step_field(line, 1);
+        end
+        if (step_field(line, 0) == STEP_CORE_RESET || step_field(line, 0) == STEP_ENTROPY_RESET) begin
+          script_cycles += 2 * RESET_ENTROPY_CYCLES;
+        end
+      end
+      in_beats   = 0;
+      mode_beats = 0;
+      out_beats  = counts[2];
+
     end else begin
       load_counts(5);
       load_pixel_in("pixel_in.hex", 0, counts[0]);
@@ -945,7 +1363,7 @@ module broom_lf_tb;
       out_beats  = counts[2];
     end
 
-    cycle_limit = 20000 + CYCLES_PER_SB * superblocks;
+    cycle_limit = 20000 + CYCLES_PER_SB * superblocks + script_cycles;
     if (stress) begin
       cycle_limit += 4 * out_end + STALL_CYCLES * (out_end / STALL_EVERY_BEATS + 1);
     end
@@ -962,6 +1380,10 @@ module broom_lf_tb;
       release_core_reset();
       release_entropy_reset();
     join
+
+    if (scripted) begin
+      run_script();
+    end
 
     // core reset alone in mid-traffic
     if (test_name == "core_reset") begin
@@ -1018,8 +1440,15 @@ module broom_lf_tb;
       print_figures("narrow_superblock_cycles", 1'b0);
     end
 
+    if (scripted) begin
+      report_releases();
+    end
+
     finished = 1'b1;
     $display("%0d output beats in %0d units checked, %0d core cycles", out_stop, unit_count, core_cycle);
+    if (ready_faults > 0) begin
+      fail($sformatf("%0d ready changes between clock edges, the first: %s", ready_faults, first_ready_fault));
+    end
     $display("BENCH PASS");
     $finish;
   end
