@@ -30,6 +30,9 @@ CLOCK_TREE_OPTIONS := -max_skew 40
 # The trunk's layers as net rules
 TRUNK_ROUTING    := tools/trunk_routing.tcl
 
+# Extraction into the timer and the routed repair round
+EXTRACTION       := tools/extraction.tcl
+
 # ----------------------------------------------------------------------------
 # Open tools
 # ----------------------------------------------------------------------------
@@ -44,4 +47,4 @@ PICTURE          := openroad -no_splash -no_init -exit
 # ----------------------------------------------------------------------------
 
 synth_env  = THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(SYNTH_LEAK_PRICE)
-layout_env = CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' TRUNK_ROUTING=$(TRUNK_ROUTING)
+layout_env = CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' TRUNK_ROUTING=$(TRUNK_ROUTING) EXTRACTION=$(EXTRACTION)
