@@ -110,7 +110,7 @@ REPAIR_STAGES  := 4_cts 5_1_grt 5_2_route 5_3_fill 6_1_eco 6_final
 REPAIR_CORNERS := SS FF
 
 LAYOUT_SHARED = flow/load.tcl flow/report.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) \
-    tools/tools.mk $(TRUNK_ROUTING)
+    tools/tools.mk $(TRUNK_ROUTING) $(EXTRACTION)
 
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,FROM)
 define layout_stage
@@ -271,6 +271,17 @@ signoff: handoff
 	    echo "== $$check"; bash -c "$$check" || failed=$$((failed + 1)); \
 	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
 .PHONY: signoff
+
+# ----------------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------------
+
+# The top's feed points are a generated file under signoff/, committed with
+# the grid they were read from. Rerun this when the top's grid moves.
+power-sources: | $(BUILD)/broom_lf/6_final.odb
+	env POWER_DB=$(BUILD)/broom_lf/6_final.odb POWER_TOML=signoff/broom_lf_sources.toml FEED_LAYER=M7 \
+	    $(LAYOUT) signoff/power_sources.tcl > $(BUILD)/broom_lf/logs/power_sources.log 2>&1
+.PHONY: power-sources
 
 # ----------------------------------------------------------------------------
 # Reference model

@@ -97,7 +97,8 @@ unit_lf_engine() {
 # Sign-off, functional groups
 # ----------------------------------------------------------------------------
 
-function_groups=lock,design,bench
+# Coverage joins the functional groups from RTL freeze on
+function_groups=lock,design,bench,coverage
 if [ "$CI_MUTANTS" = 1 ]; then
     function_groups=$function_groups,mutants
 fi

@@ -107,6 +107,35 @@ proc on_port_tree {net} {
     return 0
 }
 
+# A tap far from its gate feeds it through a repeater halfway along, because
+# the long wire behind a tree buffer breaks the clock slew limit at the gate.
+proc tap_gate {gate tap} {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin connect $tap
+    set driver [driver_of $tap]
+    if {$driver eq "NULL"} { return "" }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$gate getLocation] gate_x gate_y
+    set reach [ord::dbu_to_microns [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]]
+    if {$reach <= $::macro_tap_reach} { return "" }
+    set x [ord::dbu_to_microns [expr {($driver_x + $gate_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $gate_y) / 2}]]
+    set name [string map {\\ "" [ _ ] "" . _} [$gate getName]]
+    set repeater [insert_buffer -buffer_cell $::macro_tap_repeater -load_pins [get_pins [pin_name $clock_pin]] \
+        -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap]
+    return [get_full_name $repeater]
+}
+
+proc untap_gate {gate repeater} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    if {$repeater ne ""} {
+        odb::dbInst_destroy [[ord::get_db_block] findInst $repeater]
+        odb::dbNet_destroy $net
+    }
+}
+
 set leaves {}
 foreach inst [$block_db getInsts] {
     if {![is_tree_buffer $inst]} continue
@@ -148,18 +177,18 @@ dict for {gate macro_pin} $macro_gates {
     set driver_mean [expr {[llength $drivers] ? [tcl::mathop::+ {*}$drivers] / [llength $drivers] : 0.0}]
 
     set tap [input_net $nearest]
-    set clock_pin [$gate findITerm CLK]
     for {set level 1} {1} {incr level} {
-        $clock_pin connect $tap
+        set repeater [tap_gate $gate $tap]
         estimate_parasitics -placement
         set lead [expr {$driver_mean - [pin_arrival [get_pins [pin_name $macro_pin]] $tap_corner]}]
         set upper [driver_of $tap]
         if {$lead >= $macro_lead_target || ![is_tree_buffer $upper] || [input_net $upper] eq "NULL"} break
-        $clock_pin disconnect
+        untap_gate $gate $repeater
         set tap [input_net $upper]
     }
-    puts [format "Clock tree: %s taps %s, %d levels above its leaf, %.1f ps ahead of %d drivers at %s" \
-        [$gate getName] [$tap getName] $level $lead [llength $drivers] $tap_corner]
+    puts [format "Clock tree: %s taps %s, %d levels above its leaf%s, %.1f ps ahead of %d drivers at %s" \
+        [$gate getName] [$tap getName] $level [expr {$repeater eq "" ? "" : " through $repeater"}] \
+        $lead [llength $drivers] $tap_corner]
 }
 
 # ----------------------------------------------------------------------------

@@ -32,14 +32,46 @@ if {[check_antennas -report_file $results/5_2_antenna.rpt] > 0} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Without -for_timing an extraction reaches the timer only through a SPEF,
-# and the reports would time a design without wires. The new cells are
-# placed and routed incrementally.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# The new cells are placed and routed incrementally.
+extract_for_timing $extraction_rules
 read_constraints
 report_stage_timing routed
 
 global_route -start_incremental
+
+# Port buffers
+# Sign-off wants a buffer, delay cell or inverter between every switching
+# port and the logic. Repair leaves one on most ports, and the rest get a
+# buffer here, kept from later repair. Clock ports have their trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers 0
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getName] in $clock_ports} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} continue
+    if {[$term getIoType] eq "INPUT"} {
+        if {[llength $pins] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    } else {
+        set buffered 0
+        foreach pin $pins {
+            if {[$pin isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]]} { set buffered 1 }
+        }
+        if {$buffered} continue
+    }
+    set box [$term getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "Routing: $port_buffers port buffers added"
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [[ord::get_db_block] getInsts]]
@@ -50,7 +82,7 @@ global_route -end_incremental
 detailed_route {*}$route_options
 check_antennas -report_file $results/5_2_antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 read_constraints
 report_stage_timing repaired
 report_stage_clocks route

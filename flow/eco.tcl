@@ -13,7 +13,7 @@ set extraction_rules $platform/rcx_patterns.rules
 # Timing before
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 read_constraints
 report_stage_timing filled
 
@@ -28,9 +28,7 @@ remove_fillers
 if {[info exists ::env(TRUNK_ROUTING)] && $::env(TRUNK_ROUTING) ne ""} {
     source $::env(TRUNK_ROUTING)
 }
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_on_extracted_wires $extraction_rules
 
 source $block/eco.tcl
 
@@ -39,7 +37,7 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $results/6_1_antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 read_constraints
 report_stage_timing eco
 

@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/report.tcl
 check_placement -verbose
 check_antennas -report_file $results/6_antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_spef $results/$design.spef
 read_constraints
 

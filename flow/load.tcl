@@ -79,6 +79,31 @@ source $platform/setRC.tcl
 source $block/settings.tcl
 
 # ----------------------------------------------------------------------------
+# Extraction and routed repair
+# ----------------------------------------------------------------------------
+
+# OpenROAD's forms, which the layout tool's hook may replace
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules
+    set spef $::results/extracted.spef
+    write_spef $spef
+    read_spef $spef
+}
+
+proc repair_on_extracted_wires {rules} {
+    global_route -start_incremental
+    repair_timing -setup_margin 0 -hold_margin $::hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+    extract_for_timing $rules
+}
+
+if {[info exists ::env(EXTRACTION)] && $::env(EXTRACTION) ne ""} {
+    source $::env(EXTRACTION)
+}
+
+# ----------------------------------------------------------------------------
 # Cells barred from repair
 # ----------------------------------------------------------------------------
 

@@ -11,8 +11,11 @@ proc report_stage_timing {stage} {
             with_output_to_variable text {
                 report_checks -path_delay $side -corner $corner -format end -group_path_count 1
             }
+            # -format end lists one path a group, so take the least
             set slack "none"
-            regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack
+            foreach {- value} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+                if {$slack eq "none" || $value < $slack} { set slack $value }
+            }
             puts [format "Timing %-8s %-3s %-6s worst %8s ps" $stage $corner $label $slack]
         }
     }

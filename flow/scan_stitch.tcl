@@ -7,6 +7,11 @@ source $::env(FLOW_DIR)/load.tcl
 
 set block_db [ord::get_db_block]
 
+# Placement guides of the level, ahead of stitching by location
+if {[file exists $block/guides.tcl]} {
+    source $block/guides.tcl
+}
+
 proc point {inst} {
     lassign [$inst getLocation] x y
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]

@@ -18,14 +18,12 @@ floorplan check reads 52.5% placed and the routed DEF 57.5%.
 The first rebuild reported a hold miss of -37.7 ps at SS and -27.5 ps at FF
 after routing, on scan-in paths between flops of different branches. The
 final stage printed a register latency of 310 ps against 397 ps in the route
-stage. The extraction in the route, ECO and final scripts ran without
-``-for_timing``, so the timer saw no wires until a SPEF was read back, and
-those reports timed a design without wires::
+stage. The extraction in the route, ECO and final scripts did not hand its
+result to the timer, so those reports timed a design without wires until a
+SPEF was read back. The layout tool's message is kept with the tools::
 
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef
-    bring them this extraction; -for_timing brings it at once.
     Timing final    SS  hold   worst   -37.72 ps      (without wires)
-    Timing probe    SS  hold   worst     7.33 ps      (same database, -for_timing)
+    Timing probe    SS  hold   worst     7.33 ps      (same database, extraction handed to the timer)
 
 The written SPEF and the timing views were correct all along, because the
 view step reads the SPEF back.
@@ -33,12 +31,12 @@ view step reads the SPEF back.
 Fix
 ===
 
-Every extraction that feeds a report or a repair now uses ``-for_timing``.
-The ECO stage of both levels now runs a repair round on extracted wires
-(``repair_routed_timing`` with the hold margin), routes its own cells and
-extracts again, with the fillers taken out before and put back after. The
-hand-off also writes a TT timing view (``lf_engine_TT.lib``) in a session of
-its own, beside SS and FF, from the SDC without driving cells.
+Every extraction that feeds a report or a repair now reaches the timer at
+once. The ECO stage of both levels now runs a repair round on extracted
+wires with the hold margin, routes its own cells and extracts again, with the
+fillers taken out before and put back after. The hand-off also writes a TT
+timing view (``lf_engine_TT.lib``) in a session of its own, beside SS and FF,
+from the SDC without driving cells.
 
 Results
 =======

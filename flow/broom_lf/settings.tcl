@@ -49,6 +49,7 @@ set pin_macro_keep    5.0       ;# south pins stay this far from the macro rows
 set min_routing_layer M2
 set max_routing_layer M7
 set route_adjustment  0.25      ;# global routing capacity held back on each layer
+set port_buffer       BUFx4_ASAP7_75t_R
 set filler_masters    {
     DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
     FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
@@ -86,6 +87,10 @@ set scan_chain_limit  600
 # Placement
 # ----------------------------------------------------------------------------
 
+# Closing-link registers start in a box under the outer partitions
+set link_guide_w      30.0      ;# um
+set link_guide_h      40.0      ;# um
+
 set place_density     0.55
 
 # ----------------------------------------------------------------------------
@@ -103,6 +108,8 @@ set clock_leaf_size     24
 set clock_leaf_diameter 30
 set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 set macro_lead_target   60      ;# ps, macro clock ahead of its drivers
+set macro_tap_reach     60      ;# um, a longer tap gets a repeater halfway
+set macro_tap_repeater  BUFx12f_ASAP7_75t_R
 
 # The partitions' clock pins hang on a trunk of their own, and the register
 # tree waits at its root for their insertion from the SS view.

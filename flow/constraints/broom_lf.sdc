@@ -139,28 +139,15 @@ if {$timing_mode eq "flow"} {
   set_false_path -setup -from $scan_controls
 }
 
-# ============================================================================
-# Asynchronous resets
-# ============================================================================
-
-set reset_inputs [get_ports {core_rst_n entropy_rst_n}]
-
-# The reset pins are asynchronous and reach only the reset synchronizers.
-# Their arrival is bounded to one core period, and removal is not timed
-# because the second stage takes up a release near the clock edge.
-set_max_delay 909 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
-
-# ============================================================================
-# Mode-info FIFO crossings
-# ============================================================================
-
-# The two clocks are asynchronous. Their paths are the FIFO's Gray pointers
-# into two-flop synchronizers and its words, which are read only once the
-# synchronized pointer shows them. Each path is held to one core period, so a
-# word settles before its pointer is seen, and hold between the two clocks has
-# no meaning.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks entropy_clk] -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
-set_false_path -hold -from [get_clocks entropy_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
+# Scan ports outside shift
+# scan_in reaches only the SI pins of scan flops, which take it only while
+# scan_enable is 1, and scan_out is read only while shifting. Functional
+# timing holds scan_enable at 0, and the partition's equivalence check with
+# scan_enable held at 0 shows that scan_in then reaches no register. Setup
+# on these ports counts in shift alone, at its own period; hold is timed in
+# every mode. The middle partitions' chains run over the line buffer, where
+# repair can only buffer them around the macros.
+if {$timing_mode ne "shift"} {
+  set_false_path -setup -from [concat $core_scan_in $entropy_scan_in]
+  set_false_path -setup -to   [concat $core_scan_out $entropy_scan_out]
+}

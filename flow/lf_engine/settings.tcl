@@ -34,6 +34,7 @@ set pin_side_pitch    0.240     ;# strip pins, five M4 tracks
 set min_routing_layer M2
 set max_routing_layer M6
 set route_adjustment  0.25      ;# global routing capacity held back on each layer
+set port_buffer       BUFx4_ASAP7_75t_R
 set filler_masters    {
     DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL
     FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL
@@ -90,6 +91,8 @@ set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 # it, high enough that the macro is clocked this far ahead of the
 # registers that drive it.
 set macro_lead_target   60      ;# ps
+set macro_tap_reach     60      ;# um, a longer tap gets a repeater halfway
+set macro_tap_repeater  BUFx12f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Timing repair
