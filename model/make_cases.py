@@ -107,6 +107,35 @@ def fill_columns(frame, rng, bases):
                 row[x] = max(0, min(1023, row[x] + shift))
 
 
+# Stripe kinds as (level, place, step). Pixels at one place of the 4-pixel period
+# take the step value and all others the level, where places 0 to 3 hold q0, q1,
+# p1 and p0 of the edges. Each kind drives one narrow-filter output past one end
+# of the range (q0 above 1023, p0 below 0, p0 above 1023 and q0 below 0) wherever
+# the level keeps hev set.
+RANGE_END_STRIPES = [(1023, 2, 1013), (0, 1, 10), (1023, 1, 1013), (0, 2, 10)]
+
+
+def fill_range_ends(frame, sx, sy):
+    """Stripes at the ends of the pixel range over the 2x2 superblocks from
+    (sx, sy), for 4x4 transforms. The top quarter has vertical stripes, one
+    kind per band of 8 luma rows, across the superblock column edge. The rest
+    has horizontal stripes, one kind per band of 32 luma columns, across the
+    superblock row edge."""
+    for index, plane in enumerate(frame.planes):
+        scale = 1 if index == 0 else 2
+        size = 128 // scale
+        left = 64 * sx // scale
+        top = 64 * sy // scale
+        for v in range(size):
+            for u in range(size):
+                if v < 32 // scale:
+                    kind, place = v // (8 // scale), u % 4
+                else:
+                    kind, place = u // (32 // scale) % 4, v % 4
+                level, step_place, step_value = RANGE_END_STRIPES[kind]
+                plane[top + v][left + u] = step_value if place == step_place else level
+
+
 # -----------------------------------------------------------------------------
 # Mode-info content
 # -----------------------------------------------------------------------------
@@ -273,6 +302,7 @@ def write_scripted(folder, pixel_in, mode_info, pixel_out, phases, steps, varian
 def case_workload(folder):
     rng = random.Random(1001)
     frame = new_frame(rng, 0, 512, 320)
+    fill_range_ends(frame, 3, 1)
     config = FilterConfig(number=0, width8=64, height8=40, levels=[40, 44, 36, 38], sharpness=0,
                           delta_enabled=1, ref_deltas=[1, 0, -1, -1, 0, 1, 0, -1],
                           mode_deltas=[0, 1])
