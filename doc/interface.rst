@@ -98,7 +98,7 @@ although the collector ends a unit by its beat count.
 it, and words return in request order, at most 5 cycles after the macro takes the address.
 
 Neighbours are joined port to port, so a beat takes one cycle from one engine's output register
-to the other's input register. The closing link from ``u_engine3`` to ``u_engine0`` adds two
+to the other's input register. The closing link from ``u_engine3`` to ``u_engine0`` adds three
 register stages each way and holds no buffer, because ready is looked at only before a unit
 starts.
 

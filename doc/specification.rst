@@ -60,7 +60,7 @@ Edge-mask generator         top        edges and filter lengths from records and
 Level unit                  top        edge levels, one 4x4 block a cycle
 Dispatcher                  top        superblock pixels and edge stream to the engines
 Line buffer                 top        13 macros, full/empty bits, arbiter, crossbar
-Ring link                   top        closing link of the strip ring, two registers each way
+Ring link                   top        closing link of the strip ring, three registers each way
 Collector                   top        output units in superblock order to pixel_out
 lf_engine                   partition  two superblock buffers, filters, transpose buffer
 ==========================  =========  ============================================================
@@ -354,7 +354,7 @@ strip arrives (not the first column) and whether one is sent (not the last colum
 
 Superblock n goes to engine n mod 4, counting from 0 after a core reset and going on across
 frames. Neighbours are joined port to port across their channel. The closing link from
-``u_engine3`` back to ``u_engine0`` runs west along the spine with two register stages each way
+``u_engine3`` back to ``u_engine0`` runs west along the spine with three register stages each way
 and no buffer. A strip moves as one unit, so the longer path delays it but never has to hold
 beats launched on a stale ready.
 
@@ -364,7 +364,9 @@ the right strip first, within about 150 cycles, leaves a gap of about 370 cycles
 neighbours, under the 850 needed (plan figures).
 
 The strip hop is 1 cycle between neighbours, from one engine's output register to the other's
-input register, and 3 cycles on the closing link. Frame widths that are not a multiple of four
+input register, and 4 cycles on the closing link, the most that the requirements allow. The
+closing link has three stages because it crosses the whole die (about 1,130 um) from outputs
+that leave the partition late: with two, the first routed top missed setup by up to 56 ps on it. Frame widths that are not a multiple of four
 superblocks never stall the ring, because the last superblock of a row sends no strip and the
 first expects none.
 

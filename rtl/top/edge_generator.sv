@@ -521,9 +521,18 @@ module edge_generator (
   assign context_load_word = context_pipe_word[2];
 
   for (genvar m = 0; m < 2; m++) begin : g_context
+    logic macro_reset;
+
+    // A register beside each macro holds its clock gate open in reset. The
+    // gate is clocked well ahead of the registers for the macro's input
+    // hold, so its enable can't wait for the shared reset tree.
+    always_ff @(posedge clk) begin
+      macro_reset <= reset;
+    end
+
     sram_256x64 u_context (
       .clk        (clk),
-      .reset      (reset),
+      .reset      (macro_reset),
       .test_mode  (test_mode),
       .enable     (context_enable),
       .write      (context_write),

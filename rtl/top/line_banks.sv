@@ -47,14 +47,23 @@ module line_banks #(
 
   // access_address holds the bank in [11:8] and the row in [7:0].
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic macro_reset;
+
     assign bank_enable[b] = access_valid && access_address[11:8] == 4'(b);
+
+    // A register beside each macro holds its clock gate open in reset. The
+    // gate is clocked well ahead of the registers for the macro's input
+    // hold, so its enable can't wait for the shared reset tree.
+    always_ff @(posedge clk) begin
+      macro_reset <= reset;
+    end
 
     sram_256x256 #(
       .DATA_BITS       (broom_lf_pkg::LINE_DATA_BITS),
       .OUTPUT_REGISTER (1'b0)
     ) u_sram (
       .clk        (clk),
-      .reset      (reset),
+      .reset      (macro_reset),
       .test_mode  (test_mode),
       .enable     (bank_enable[b]),
       .write      (access_write),

@@ -141,6 +141,14 @@ module mode_info_path (
   for (genvar b = 0; b < 2; b++) begin : g_records
     logic bank_write;
     logic bank_read;
+    logic macro_reset;
+
+    // A register beside each macro holds its clock gate open in reset. The
+    // gate is clocked well ahead of the registers for the macro's input
+    // hold, so its enable can't wait for the shared reset tree.
+    always_ff @(posedge core_clk) begin
+      macro_reset <= core_reset;
+    end
 
     // The decoder never writes the bank that the generator reads
     assign bank_write = record_write & (record_write_bank == 1'(b));
@@ -148,7 +156,7 @@ module mode_info_path (
 
     sram_256x32 u_records (
       .clk        (core_clk),
-      .reset      (core_reset),
+      .reset      (macro_reset),
       .test_mode  (test_mode),
       .enable     (bank_write | bank_read),
       .write      (bank_write),

@@ -20,11 +20,14 @@ module ring_link #(
   input  logic             out_ready
 );
 
-  // Strips travel as units, so the link is two plain register stages each
-  // way and holds no buffer.
-  logic [1:0]       valid_stage;
-  logic [1:0]       ready_stage;
+  // Strips travel as units, so the link is a plain pipeline of three
+  // stages each way and holds no buffer. The stages load every cycle: an
+  // enable would have to cross the die from the stage before. The far stage
+  // is held inverted to save the kit's output inverters.
+  logic [2:0]       valid_stage;
+  logic [2:0]       ready_stage;
   logic [WIDTH-1:0] near_data;
+  logic [WIDTH-1:0] middle_data;
   logic [WIDTH-1:0] far_data_inverted;
 
   // Control
@@ -33,23 +36,20 @@ module ring_link #(
       valid_stage <= '0;
       ready_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[0], in_valid};
-      ready_stage <= {ready_stage[0], out_ready};
+      valid_stage <= {valid_stage[1:0], in_valid};
+      ready_stage <= {ready_stage[1:0], out_ready};
     end
   end
 
-  // Data. The near stage loads every cycle, because its enable would come
-  // straight from the partition's pin. The far stage is held inverted to save
-  // the kit's output inverters.
+  // Data
   always_ff @(posedge clk) begin
-    near_data <= in_data;
-    if (valid_stage[0]) begin
-      far_data_inverted <= ~near_data;
-    end
+    near_data         <= in_data;
+    middle_data       <= near_data;
+    far_data_inverted <= ~middle_data;
   end
 
-  assign out_valid = valid_stage[1];
+  assign out_valid = valid_stage[2];
   assign out_data  = ~far_data_inverted;
-  assign in_ready  = ready_stage[1] && !reset;
+  assign in_ready  = ready_stage[2] && !reset;
 
 endmodule
