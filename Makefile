@@ -260,6 +260,8 @@ SIGNOFF_CHECKS := \
     "checks/flat_timing.sh broom_lf" \
     "python3 checks/slvt_share.py $(BUILD)/lf_engine/final.def" \
     "python3 checks/slvt_share.py $(BUILD)/broom_lf/final.def" \
+    "python3 checks/trunk_share.py lf_engine $(BUILD)/lf_engine/final.def" \
+    "python3 checks/trunk_share.py broom_lf $(BUILD)/broom_lf/final.def" \
     "python3 checks/floorplan_sizes.py lf_engine $(BUILD)/lf_engine/final.def" \
     "python3 checks/floorplan_sizes.py broom_lf $(BUILD)/broom_lf/final.def --lef $(BUILD)/lf_engine/lf_engine.lef" \
     "checks/scan_shift.sh lf_engine" \
