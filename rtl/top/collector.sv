@@ -62,7 +62,9 @@ module collector #(
       port_data[k] <= {engine_out_start[k], engine_out_frame[k], engine_out_data[k]};
     end
 
-    assign engine_out_ready[k] = ready_register[k] && !reset;
+    // The partition enters reset with the top, so its ready takes no reset
+    // term: the shared reset tree would reach the partition's pin too late.
+    assign engine_out_ready[k] = ready_register[k];
   end
 
   // ==========================================================================

@@ -66,8 +66,10 @@ module line_buffer (
       write_port_data[k]   <= line_write_data[k];
     end
 
-    assign line_request_ready[k] = grant[k] && !reset;
-    assign line_write_ready[k]   = grant[4 + k] && !reset;
+    // The partition enters reset with the top, so its readies take no reset
+    // term: the shared reset tree would reach the partition's pins too late.
+    assign line_request_ready[k] = grant[k];
+    assign line_write_ready[k]   = grant[4 + k];
   end
 
   // ==========================================================================

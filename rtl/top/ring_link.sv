@@ -50,6 +50,6 @@ module ring_link #(
 
   assign out_valid = valid_stage[2];
   assign out_data  = ~far_data_inverted;
-  assign in_ready  = ready_stage[2] && !reset;
+  assign in_ready  = ready_stage[2];
 
 endmodule
