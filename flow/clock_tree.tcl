@@ -109,6 +109,7 @@ proc on_port_tree {net} {
 
 # A tap far from its gate feeds it through a repeater halfway along, because
 # the long wire behind a tree buffer breaks the clock slew limit at the gate.
+# With macro_tap_spacing set, repeaters stand at most that far apart instead.
 proc tap_gate {gate tap} {
     set clock_pin [$gate findITerm CLK]
     $clock_pin connect $tap
@@ -118,20 +119,37 @@ proc tap_gate {gate tap} {
     lassign [$gate getLocation] gate_x gate_y
     set reach [ord::dbu_to_microns [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]]
     if {$reach <= $::macro_tap_reach} { return "" }
-    set x [ord::dbu_to_microns [expr {($driver_x + $gate_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($driver_y + $gate_y) / 2}]]
+    set count 1
+    if {[info exists ::macro_tap_spacing]} {
+        set count [expr {max(1, int(ceil($reach / $::macro_tap_spacing)) - 1)}]
+    }
     set name [string map {\\ "" [ _ ] "" . _} [$gate getName]]
-    set repeater [insert_buffer -buffer_cell $::macro_tap_repeater -load_pins [get_pins [pin_name $clock_pin]] \
-        -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap]
-    return [get_full_name $repeater]
+    set loads [get_pins [pin_name $clock_pin]]
+    set repeaters {}
+    for {set index $count} {$index > 0} {incr index -1} {
+        if {$count == 1} {
+            set x [ord::dbu_to_microns [expr {($driver_x + $gate_x) / 2}]]
+            set y [ord::dbu_to_microns [expr {($driver_y + $gate_y) / 2}]]
+        } else {
+            set share [expr {double($index) / ($count + 1)}]
+            set x [ord::dbu_to_microns [expr {round($driver_x + $share * ($gate_x - $driver_x))}]]
+            set y [ord::dbu_to_microns [expr {round($driver_y + $share * ($gate_y - $driver_y))}]]
+        }
+        set repeater [get_full_name [insert_buffer -buffer_cell $::macro_tap_repeater -load_pins $loads \
+            -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap]]
+        set loads [get_pins $repeater/A]
+        lappend repeaters $repeater
+    }
+    return $repeaters
 }
 
-proc untap_gate {gate repeater} {
+proc untap_gate {gate repeaters} {
     set clock_pin [$gate findITerm CLK]
-    set net [$clock_pin getNet]
     $clock_pin disconnect
-    if {$repeater ne ""} {
-        odb::dbInst_destroy [[ord::get_db_block] findInst $repeater]
+    foreach repeater $repeaters {
+        set inst [[ord::get_db_block] findInst $repeater]
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
 }

@@ -10,13 +10,15 @@ set block_db  [ord::get_db_block]
 set enable    [[$block_db findBTerm scan_enable] getNet]
 
 # The twin has two pins more, so each flop is made anew under its own name
-# with its connections. The synchronizers use DFFASRHQNx1, which has no
+# with its connections, and a flop placed ahead of the swap keeps its place. The synchronizers use DFFASRHQNx1, which has no
 # scan twin and is left alone. Scan inputs stay open until the chains are
 # stitched.
 set swapped 0
 foreach inst [$block_db getInsts] {
     if {![regsub {^DFFHQNx(\d)_} [[$inst getMaster] getName] {SDFHx\1_} twin]} continue
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set place [$inst getLocation]
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -28,6 +30,10 @@ foreach inst [$block_db getInsts] {
         [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SE] connect $enable
+    if {$status ne "NONE"} {
+        $scan_flop setLocation {*}$place
+        $scan_flop setPlacementStatus $status
+    }
     incr swapped
 }
 puts "Scan swap: $swapped flops"

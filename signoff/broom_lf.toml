@@ -3,7 +3,9 @@
 # Sign-off configuration of the Broom-LF top
 # ============================================================================
 
-include  = "signoff/broom_lf.limits.toml"
+# The feed points are generated from the top's grid by
+# signoff/power_sources.tcl (make power-sources).
+include  = ["signoff/broom_lf.limits.toml", "signoff/broom_lf_sources.toml"]
 design   = "design.json"
 patience = 3
 

@@ -174,4 +174,10 @@ proc feed_block_clocks {} {
             -buffer_name clock_balance_$step -net_name clock_balance_$step
         estimate_parasitics -placement
     }
+
+    # The port's driver sees a long net to the trunk and the register tree,
+    # which broke the 40 ps clock slew at the port. One strong buffer beside
+    # the pin now drives both.
+    insert_buffer -buffer_cell $::clock_port_buffer -net [get_nets [$port_net getName]] -location $port_point \
+        -buffer_name clock_port_buffer -net_name clock_port_net
 }

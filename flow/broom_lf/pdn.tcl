@@ -33,3 +33,11 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [concat $line_master $west_masters] \
     -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Placement guides
+# ----------------------------------------------------------------------------
+
+# Placed here, once the taps stand, and held through global placement
+set guide_mode place
+source $block/guides.tcl

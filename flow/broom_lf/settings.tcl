@@ -87,7 +87,8 @@ set scan_chain_limit  600
 # Placement
 # ----------------------------------------------------------------------------
 
-# Closing-link registers start in a box under the outer partitions
+# The closing link's far stages start in a box beside each outer
+# partition's outer corner
 set link_guide_w      30.0      ;# um
 set link_guide_h      40.0      ;# um
 
@@ -110,6 +111,7 @@ set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 set macro_lead_target   60      ;# ps, macro clock ahead of its drivers
 set macro_tap_reach     60      ;# um, a longer tap gets a repeater halfway
 set macro_tap_repeater  BUFx12f_ASAP7_75t_R
+set macro_tap_spacing   50      ;# um, repeaters along a longer tap, for the 40 ps clock slew
 
 # The partitions' clock pins hang on a trunk of their own, and the register
 # tree waits at its root for their insertion from the SS view.
@@ -117,8 +119,9 @@ set clock_block_masters  {lf_engine}
 set clock_block_pin      core_clk
 set trunk_drop           8.0     ;# trunk buffers this far below the pins they drive
 set trunk_repeater       BUFx12f_ASAP7_75t_R
-set trunk_repeat         60.0    ;# um, longest trunk wire, for the 40 ps clock slew
+set trunk_repeat         50.0    ;# um, longest trunk wire, for the 40 ps clock slew
 set clock_delay_buffer   BUFx4_ASAP7_75t_R
+set clock_port_buffer    BUFx16f_ASAP7_75t_R ;# beside the clock pin, so the port drives one short wire
 set clock_balance_window 10      ;# ps
 set clock_balance_steps  12
 
@@ -129,6 +132,16 @@ set clock_balance_steps  12
 set setup_margin        10      ;# ps
 set slew_margin         10      ;# percent of each slew limit kept in hand
 set hold_margin         6       ;# ps
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set vt_share_target     0.23    ;# SLVT share left after recovery, under the 25% limit
+set vt_slack_least      60      ;# ps, setup slack of a cell that may move to LVT
+set vt_batch            400     ;# cells swapped between timing updates
+set vt_setup_margin     0       ;# ps, least setup slack after a batch
+set vt_hold_margin      6       ;# ps, least hold slack after a batch
 
 # ----------------------------------------------------------------------------
 # Floorplan checks

@@ -139,7 +139,37 @@ if {$timing_mode eq "flow"} {
   set_false_path -setup -from $scan_controls
 }
 
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+set reset_inputs [get_ports {core_rst_n entropy_rst_n}]
+
+# The reset pins are asynchronous and reach only the first stages of the
+# reset synchronizers, which take up both edges. Their arrival is bounded to
+# one core period, and hold is not timed because the second stage takes up
+# an edge that lands near the clock.
+set_max_delay 909 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ============================================================================
+# Crossings between the clocks
+# ============================================================================
+
+# The two clocks are asynchronous. Their paths are the FIFO's Gray pointers
+# and the core reset into two-flop synchronizers, and the FIFO's words, which
+# are read only once the synchronized pointer shows them. Each path is held
+# to one core period, so a word settles before its pointer is seen, and hold
+# between the two clocks has no meaning.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks entropy_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
+set_false_path -hold -from [get_clocks entropy_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]    -to [get_clocks entropy_clk]
+
+# ============================================================================
 # Scan ports outside shift
+# ============================================================================
+
 # scan_in reaches only the SI pins of scan flops, which take it only while
 # scan_enable is 1, and scan_out is read only while shifting. Functional
 # timing holds scan_enable at 0, and the partition's equivalence check with
