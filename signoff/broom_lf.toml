@@ -98,6 +98,15 @@ from   = ["core_rst_n", "entropy_rst_n"]
 modes  = ["shift"]
 reason = "asynchronous reset pins in shift, with no bypass of the synchronizers"
 
+# Outside shift the SDC times scan_in for hold only, so the check takes it
+# as asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in"]
+modes  = ["func"]
+reason = "scan_in reaches the partitions' chains, which take it only while scan_enable is 1; func mode holds scan_enable at 0, and the partition's equivalence check with scan_enable at 0 shows that scan_in then reaches no register"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*u_reset.u_core_sync.u_second*"]
