@@ -27,6 +27,9 @@ LAYOUT_VERSION   := $(shell laypnr -version 2>/dev/null)
 # this kit.
 CLOCK_TREE_OPTIONS := -max_skew 40
 
+# Flat timing of both levels' netlists and parasitics (checks/flat_timing.sh)
+FLAT_TIMER       := laypnr -no_splash -no_init -exit
+
 # The trunk's layers as net rules
 TRUNK_ROUTING    := tools/trunk_routing.tcl
 
