@@ -257,7 +257,7 @@ equivalence-%: | $(BUILD)/%/3_place.odb
 SIGNOFF_CHECKS := \
     "signoff run signoff/lf_engine.toml -j $(THREADS)" \
     "signoff run signoff/broom_lf.toml -j $(THREADS)" \
-    "checks/flat_timing.sh broom_lf" \
+    "FLAT_TIMER='$(FLAT_TIMER)' checks/flat_timing.sh broom_lf" \
     "python3 checks/slvt_share.py $(BUILD)/lf_engine/final.def" \
     "python3 checks/slvt_share.py $(BUILD)/broom_lf/final.def" \
     "python3 checks/trunk_share.py lf_engine $(BUILD)/lf_engine/final.def" \

@@ -24,7 +24,8 @@ run() {
     local session=$out/session_${mode}_$corner.tcl
     echo "source checks/flat_timing.tcl" > "$session"
     [ "$mode" = func ] && echo "source checks/clock_skew.tcl" >> "$session"
-    MODE=$mode CORNER=$corner timeout 5400 sta -no_splash -threads "${FLAT_THREADS:-2}" -exit "$session" \
+    # shellcheck disable=SC2086
+    MODE=$mode CORNER=$corner timeout 5400 ${FLAT_TIMER:-sta -no_splash -exit} -threads "${FLAT_THREADS:-2}" "$session" \
         > "$out/${mode}_$corner.log" 2>&1
 }
 
@@ -48,9 +49,9 @@ for mode in func shift; do
             failed=1
             continue
         fi
-        read -r setup hold < <(echo "$line" | sed -E 's/.*setup WNS (-?[0-9.]+).*hold WNS (-?[0-9.]+).*/\1 \2/')
+        read -r setup hold < <(echo "$line" | sed -E 's/.* registers setup (-?[0-9.]+) hold (-?[0-9.]+) .*/\1 \2/')
         awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }' || failed=1
-        figures+=("$mode $corner setup $setup hold $hold")
+        figures+=("$mode $corner registers setup $setup hold $hold")
     done
 done
 skew_failed=0
