@@ -482,8 +482,11 @@ def case_unpaired(folder):
 
 
 # Reset points: output beats seen before each reset, and beats of F+1's mode info that
-# the core reset run sends ahead of its reset
+# the core reset run sends ahead of its reset. The core reset of core_reset falls while
+# the first engine still waits for chroma-merge reads of its returned strip, where a
+# merge counter left out of reset would break the merges after it.
 CORE_RESET_AFTER_OUT    = 750
+CORE_RESET_MERGE_OUT    = 721
 CORE_RESET_EARLY_BEATS  = 2
 ENTROPY_RESET_AFTER_OUT = 200
 
@@ -505,7 +508,7 @@ def case_core_reset(folder):
 
     # The reset falls in the third output unit, while the first engine merges the strip
     # returned for its second superblock
-    reset_after_out = CORE_RESET_AFTER_OUT
+    reset_after_out = CORE_RESET_MERGE_OUT
 
     # Phase 2: F+1 again without its packet, then F+2
     phase2_in = all_in(frames[1:])
