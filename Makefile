@@ -57,11 +57,13 @@ level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCK_DIR=flow/$(1) \
 FORCE:
 
 # $(call stamp,LEVEL,STAGE,FILES,WORDS)
+# The new hash goes to a file of the shell's own, because CI runs several
+# make calls on one level at once.
 define stamp
 $(BUILD)/$(1)/stamps/$(2): $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$(4)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(3); echo '$(4)'; } | sha256sum > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
 
 # $(call run,LEVEL,STEP,COMMAND)
