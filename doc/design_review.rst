@@ -193,3 +193,11 @@ it. The runs are listed in the Broom-LF Interface, section 8.
        the edge where the logic's reset register rises and raises it one cycle after release
        (RTL change in the reset block, dispatcher and FIFO).
      - reset_timing, and the ready check in every run
+
+4 RTL freeze
+============
+
+The RTL is frozen from the commit that drops the reset terms from the readies facing the
+partitions. A later change to the RTL needs a reason from a sign-off report, a review finding or
+a failing test, which its commit names. From the freeze on, CI runs the coverage check with the
+bench and mutants.

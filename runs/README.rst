@@ -8,7 +8,7 @@ Runs
 Each run that decided something has a record in this folder. The table lists the stage each run
 reached and its main figures: setup WNS and TNS and the worst hold slack at SS (FF where noted),
 global-route overflow, router DRC count and area. Timing is the flow's own, extracted with wires
-where the run was routed; the partition's sign-off run is listed on its own line.
+where the run was routed; sign-off runs give sign-off's figures.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +103,24 @@ where the run was routed; the partition's sign-off run is listed on its own line
      - 0
      - 0
      - 128,856 placed cells
+   * - 12 partition sign-off pass
+     - lf_engine
+     - sign-off
+     - +11.4
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 128,341 placed cells
+   * - 13 top closure
+     - broom_lf
+     - sign-off
+     - -19.3 (flow +0.9)
+     - -0.03
+     - +10.6 (FF, flow)
+     - 0
+     - 0
+     - 125,761 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` (run 06) and ``broom_lf_routed.png`` (run 10).
+routed databases are ``lf_engine_routed.png`` (run 12) and ``broom_lf_routed.png`` (run 13).

@@ -11,45 +11,54 @@ engine with two superblock buffers in eight SRAM macros), hardened once and plac
 
 ![Routed top broom_lf with its four partitions](runs/broom_lf_routed.png)
 
-The routed top of run 10 is shown, with the four partitions along the north edge and the thirteen
-line-buffer macros in facing pairs along the south edge. VP9 is not supported: its 16-wide filter reads eight rows
-above in every plane, which needs 5,160 line-buffer words against the 3,328 of the thirteen macros
-(Broom-LF Specification, section 1).
+The routed top of run 13 is shown, with the four partitions along the north edge and the
+thirteen line-buffer macros in facing pairs along the south edge. VP9 is not supported: its
+16-wide filter reads eight rows above in every plane, which needs 5,160 line-buffer words against
+the 3,328 of the thirteen macros (Broom-LF Specification, section 1).
 
 ## Targets and results
 
 The table holds every target of the specification against the last measured figure and the run
-that measured it. Runs are described in `runs/`; figures come from the commit that adds this table.
+that measured it. Runs are described in `runs/`. Sign-off figures come from the whole runs of
+run 12 (partition) and run 13 (top); the top's layout is the one run 13 signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine cycles, worst-case superblock | at most 3,400 | 3,267 | bench, workload run |
+| Engine cycles, worst-case superblock | at most 3,400 | 3,277 | bench, workload run |
 | Cycles between output units, sustained | at most 850 | 787 (5.7 Gpixel/s of luma) | bench, workload run |
-| Partition setup and hold at SS and FF, func and shift | no negative slack | slack passes 36 of 36 items | partition sign-off, run 11 |
-| Top setup at SS | no negative slack | -58 ps, TNS -1.96 ns (flow timing, not signed off) | run 10 |
-| Top hold at SS and fresh at FF | no negative slack | +26.5 ps SS, +9.9 ps FF (flow timing) | run 10 |
-| Transition, data and clock | 70 ps, 40 ps | partition: 2 macro clock-gate pins at 83 ps; top: 22 pins, worst clock 57 ps | run 11, run 10 |
-| Clock skew at the registers | at most 100 ps | partition 99.2 ps at SS (flat timing); top not measured | checks/flat_timing.sh |
-| Partition utilization | 56% | 57.5% routed (52.5% placed) | run 06 |
-| Top channels | at most 10 um | 8 um | run 10 |
-| Trunk wire on trunk layers | at least 95% | partition 95.7% (M5-M6), top 94.9% (M6-M7) | runs 06, 10 |
-| SLVT share | at most 25% of cells | partition 15.2%, top 20.1% | checks/slvt_share.py, run 10 |
-| Static IR drop per level | 1.0% | partition ir passes; top not run | run 11 |
-| Scan chains | at most about 600 flops | partition 36 of 576-577, top 28 of 275-529 | flow floorplan checks |
+| Partition setup, SS / FF, func | no negative slack | +11.4 / +184.1 ps (shift +3,647.8 / +3,820.5 ps) | sign-off, run 12 |
+| Partition hold, SS / FF | no negative slack | +21.1 / +8.5 ps in func and shift | sign-off, run 12 |
+| Top setup, SS / FF, func | no negative slack | -19.3 ps on 3 endpoints (TNS -26.1 ps) / met | sign-off, run 13 |
+| Top hold, SS / FF | no negative slack | see run 13 | sign-off, run 13 |
+| Flat timing across both levels, register paths | no negative slack | func SS +8.1 / +21.2 ps (setup / hold), FF +350.6 / +8.6; shift SS +487.3 / +21.2, FF +703.7 / +8.6 | checks/flat_timing.sh, run 13 |
+| Transition, data and clock | 70 ps, 40 ps | partition passes; top: one data pin at 70.85 ps | sign-off, runs 12 and 13 |
+| Clock skew at the registers | at most 100 ps | partition alone 53.9 ps (sign-off); flat across both levels 183.4 ps at SS, port registers 92.5 ps | run 12, checks/flat_timing.sh |
+| Partition utilization | 56% | 57.3% routed | sign-off, run 12 |
+| Top channels | at most 10 um | 8 um | checks/floorplan_sizes.py, run 13 |
+| Trunk wire on trunk layers | at least 95% | partition 98.9% (M5-M6), top 98.5% (M6-M7) | checks/trunk_share.py, runs 12 and 13 |
+| SLVT share | at most 25% of cells | partition 16.0%, top 22.9% | checks/slvt_share.py, runs 12 and 13 |
+| Static IR drop per level | 1.0% | partition 0.40%; top see run 13 | sign-off, runs 12 and 13 |
+| Scan chains | at most about 600 flops | partition 36 of 576-577, top 172 of 275-577 | checks/scan_shift.sh, checks/scan_chains.py |
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
-| Strip hop | at most 4 cycles | 1 between neighbours, 3 on the closing link | top RTL |
-| Coverage, lines and branches | 90% | 98.8%, 98.9% | sign-off coverage |
-| Mutants, overall and control | 26 of 30, 14 of 20 | top 26 and 19; partition 27 and 17 | sign-off mutants |
-| Cells (estimates) | 26,000 and 17,000 | 59,222 and 26,841 synthesized | runs 01, 10 |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition fails electrical only (27 checks pass); top not run | run 11 |
+| Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
+| Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 98.9% | sign-off, runs 12 and 13 |
+| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 26 and 18 at the last commit (25 in the top's whole run) | sign-off, runs 12 and 13, CI |
+| Cells (estimates) | 26,000 and 17,000 | 59,214 and about 25,500 synthesized | sign-off, run 12; top synthesis |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top FAIL, see run 13 | runs 12, 13 |
 
 ## Status
 
-The design is **not signed off**. The partition's whole sign-off run passes 27 checks and fails electrical (two
-macro clock-gate pins over the slew limit), run 11. The top is routed to GDS
-but misses setup by 58 ps at SS in the flow's timing, and its whole sign-off run has not been
-made. Both levels are well above the plan's cell estimates. The open items, each with its figure
+The design is **not signed off**. The partition `lf_engine` passes its whole sign-off run
+(SIGNOFF PASS, run 12). The top's whole run fails: setup at SS misses by 19.3 ps on three
+endpoints from `u_engine0` to the collector's input registers, which sit near the collector
+instead of under their partition; its gate-level runs stop on an assertion of the partition
+RTL that fires before reset has acted; and one data pin is 0.85 ps over the slew limit. Flat
+timing across both levels passes on register paths, but the flat clock skew is 183 ps against
+100. Both levels are well above the plan's cell estimates. The open items, each with its figure
 and cause, stand in `signoff/pending`.
+
+The RTL is frozen (Broom-LF Design Review, section 4): a later change needs a reason from a
+report, a review finding or a failing test.
 
 ## Use
 
@@ -59,7 +68,7 @@ lives in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases, unit benches, functional sign-off groups of both levels with mutants, the partition's flow through placement with its checks and equivalence proof, and early sign-off runs |
+| `make ci` | the test command: model self-test, cases, unit benches, functional sign-off groups of both levels with coverage and mutants, the partition's flow through placement with its checks and equivalence proof, and early sign-off runs |
 | `make handoff` | both levels from RTL to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC under `build/` |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` at each level and the project's own checks |
 | `make cases` | regenerates the bench cases from the reference model |
