@@ -96,7 +96,8 @@ on six cores), after the partition's whole run had passed (run 12). Its verdict 
     PASS  lock, size, structure, design, equiv, crossings, placement, coverage, rtl, bench,
           grid, macros, parasitics, corners, power, exceptions, constrained, clocks, sdc, lvs
 
-The remaining checks and the verdict line are in section 5.
+The drc, routing, levels and goals checks were still running when this record was written, so
+the run's verdict line and report.json are not in it; the checks above already make it a FAIL.
 
 Causes, as far as they were read:
 
