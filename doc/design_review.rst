@@ -201,3 +201,17 @@ The RTL is frozen from the commit that drops the reset terms from the readies fa
 partitions. A later change to the RTL needs a reason from a sign-off report, a review finding or
 a failing test, which its commit names. From the freeze on, CI runs the coverage check with the
 bench and mutants.
+
+The table lists the changes made after the freeze, each with the report that called for it.
+
+=====================================  ===========================================================
+Change                                 Reason
+=====================================  ===========================================================
+Partition assertions wait for a reset  The top's gate-level sign-off runs start the partitions'
+                                       RTL from random register values, and the registered reset
+                                       reaches them a few cycles after the first edge, so the
+                                       first FIFO assertion fired at time zero (gatesim, top's
+                                       whole run 13). Each assertion now waits for a flag that
+                                       starts clear and is set by the reset. Synthesis drops the
+                                       flag with the assertions, and the netlist is unchanged.
+=====================================  ===========================================================

@@ -547,9 +547,20 @@ module lf_engine
   assign west_idle   = west_beat == '0;
   assign west_parked = (west_beat == 7'd96) && !west_not_empty;
 
+  // Assertions judge the design only once a reset has reached it: from a random start
+  // state, the registered reset arrives a few cycles after the first edge. The flag
+  // starts clear in simulation; synthesis drops it with the assertions.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // A strip comes only after ready, so never ahead of its superblock's load
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (assertions_armed && !reset) begin
       assert (!west_in_valid_q || (header_valid[shared_buffer] && !shared_flag[shared_buffer] && shared_loaded));
     end
   end

@@ -94,9 +94,20 @@ module lf_fifo #(
     head <= to_head ? push_data : slots[read_pointer];
   end
 
+  // Assertions judge the design only once a reset has reached it: from a random start
+  // state, the registered reset arrives a few cycles after the first edge. The flag
+  // starts clear in simulation; synthesis drops it with the assertions.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // No push into a full FIFO
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (assertions_armed && !reset) begin
       assert (!push || pop || (int'(count) < DEPTH));
     end
   end

@@ -209,10 +209,21 @@ module lf_loader
   assign edges_done = (edge_beat == 7'd97) && (slot_valid == '0);
   assign idle       = (pixel_beat == '0) && (edge_beat == '0);
 
+  // Assertions judge the design only once a reset has reached it: from a random start
+  // state, the registered reset arrives a few cycles after the first edge. The flag
+  // starts clear in simulation; synthesis drops it with the assertions.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // Beats come only while loading, every pixel word is taken at once, and the pool
   // has room for every edge word
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (assertions_armed && !reset) begin
       assert (!(pixel_valid || edge_valid) || (active && !start));
       assert (!pixel_valid || pixel_grant);
       assert (!word_done || (slot_valid != '1));

@@ -262,9 +262,20 @@ module lf_vertical
 
   logic look_last;
 
+  // Assertions judge the design only once a reset has reached it: from a random start
+  // state, the registered reset arrives a few cycles after the first edge. The flag
+  // starts clear in simulation; synthesis drops it with the assertions.
+  logic assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // The lookahead agrees with the row being issued
   always_ff @(posedge clk) begin
-    if (!reset && !start && (state == STATE_ISSUE)) begin
+    if (assertions_armed && !reset && !start && (state == STATE_ISSUE)) begin
       assert ((look.last_read == reads - 3'd1) && (look.edge_read == edge_read)
               && (look.transpose_row == current.transpose_row));
     end
