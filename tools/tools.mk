@@ -45,9 +45,13 @@ KLAYOUT          := klayout
 KLAYOUT_VERSION  := $(shell klayout -v 2>/dev/null)
 PICTURE          := openroad -no_splash -no_init -exit
 
+# Extraction with the cut layers' resistance, which laypnr's leaves out
+VIA_EXTRACTION   := openroad -no_splash -no_init -exit
+
 # ----------------------------------------------------------------------------
 # Environment of the scripts
 # ----------------------------------------------------------------------------
 
 synth_env  = THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(SYNTH_LEAK_PRICE)
-layout_env = CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' TRUNK_ROUTING=$(TRUNK_ROUTING) EXTRACTION=$(EXTRACTION)
+layout_env = CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' TRUNK_ROUTING=$(TRUNK_ROUTING) EXTRACTION=$(EXTRACTION) \
+             VIA_EXTRACTION='$(VIA_EXTRACTION)'
