@@ -180,4 +180,45 @@ proc feed_block_clocks {} {
     # the pin now drives both.
     insert_buffer -buffer_cell $::clock_port_buffer -net [get_nets [$port_net getName]] -location $port_point \
         -buffer_name clock_port_buffer -net_name clock_port_net
+
+    delay_block_input_clocks
+}
+
+# ----------------------------------------------------------------------------
+# Collector inputs
+# ----------------------------------------------------------------------------
+
+# The collector's input registers for the western partitions take outputs
+# that leave the partition about 600 ps after its clock pin and cross over
+# 500 um of the band (u_engine0 missed setup at SS by 19 ps). Their clock
+# comes a few delay cells after the tree's leaf, as the registers they feed
+# stand beside them in the collector. One chain serves each leaf net.
+proc delay_block_input_clocks {} {
+    global delayed_input_partitions input_delay_cell input_delay_cells
+    set by_net {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp {^u_collector\.port_data\[(\d+)\]} $name - flat]} continue
+        if {[expr {$flat / 165}] ni $delayed_input_partitions} continue
+        set clock_pin [$inst findITerm CLK]
+        dict lappend by_net [[$clock_pin getNet] getName] $clock_pin
+    }
+    if {![dict size $by_net]} { error "block clocks: no collector input register found" }
+
+    set count 0
+    dict for {net pins} $by_net {
+        set xs [lmap pin $pins {lindex [iterm_point $pin] 0}]
+        set ys [lmap pin $pins {lindex [iterm_point $pin] 1}]
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set loads [get_pins [lmap pin $pins {iterm_name $pin}]]
+        for {set cell 0} {$cell < $input_delay_cells} {incr cell} {
+            set delay [get_full_name [insert_buffer -buffer_cell $input_delay_cell -load_pins $loads \
+                -location $location -buffer_name collector_input_delay -net_name collector_input_delay]]
+            set loads [get_pins $delay/A]
+            incr count
+        }
+    }
+    puts [format "Clock tree: %d delay cells ahead of the collector inputs of partitions %s on %d leaf nets" \
+        $count $delayed_input_partitions [dict size $by_net]]
 }

@@ -73,11 +73,15 @@ foreach inst $cells {
 }
 set ranked [lsort -real -decreasing -index 1 $ranked]
 
+# A batch may not take setup below the margin, nor below the worst slack
+# that the routed repair left, where that is lower
+set setup_floor [expr {min($vt_setup_margin, [worst_slack -max])}]
+
 set moved 0
 for {set first 0} {$moved < $excess && $first < [llength $ranked]} {incr first $vt_batch} {
     set batch [lmap entry [lrange $ranked $first [expr {$first + $vt_batch - 1}]] {lindex $entry 0}]
     swap_flavor $batch SL L
-    if {[worst_slack -max] < $vt_setup_margin || [worst_slack -min] < $vt_hold_margin} {
+    if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $vt_hold_margin} {
         # Cells of the batch whose own slack is now short go back first, and
         # the whole batch if that is not enough.
         set back {}
@@ -85,7 +89,7 @@ for {set first 0} {$moved < $excess && $first < [llength $ranked]} {incr first $
             if {[output_slack $inst] < $vt_slack_least / 2} { lappend back $inst }
         }
         swap_flavor $back L SL
-        if {[worst_slack -max] < $vt_setup_margin || [worst_slack -min] < $vt_hold_margin} {
+        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $vt_hold_margin} {
             swap_flavor [lmap inst $batch {expr {$inst in $back ? [continue] : $inst}}] L SL
             puts [format "SLVT recovery: batch at %d swapped back" $first]
             continue
@@ -97,4 +101,109 @@ for {set first 0} {$moved < $excess && $first < [llength $ranked]} {incr first $
 }
 puts [format "SLVT recovery: setup %.1f ps, hold %.1f ps after the swaps" [worst_slack -max] [worst_slack -min]]
 puts [format "SLVT recovery: %d cells to LVT, %d of %d cells SLVT now (%.1f%%)" $moved \
+    [llength [slvt_cells]] $total [expr {100.0 * [llength [slvt_cells]] / $total}]]
+
+# ----------------------------------------------------------------------------
+# Round on parasitics with the vias
+# ----------------------------------------------------------------------------
+
+# The layout tool's extraction takes no resistance for the cut layers, and
+# the routed top read up to 20 ps faster, with slews up to 20 ps lower, than
+# the kit's resistances give. The same wires are extracted again with every
+# cut's resistance, and cells on late paths and drivers of slow nets take a
+# faster threshold flavour of the same footprint, which needs no new wires.
+set via_def  $results/6_1_vias.def
+set via_spef $results/6_1_vias.spef
+write_def $via_def
+exec env VIA_DEF=$via_def VIA_SPEF=$via_spef {*}$::env(VIA_EXTRACTION) $block/via_extraction.tcl \
+    > $results/6_1_vias.log 2>@ stderr
+foreach view_corner $corners {
+    read_spef -corner $view_corner $via_spef
+}
+
+proc faster_twin {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} { return NULL }
+    if {[regexp $::physical $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} { return NULL }
+    [ord::get_db] findMaster "$stem[dict get {R L L SL} $flavor]"
+}
+
+proc on_clock_net {inst} {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    regexp {^(clkbuf|clock_|partition_clock|collector_input_delay)} [$inst getName]
+}
+
+proc via_figures {label} {
+    set slews [with_output_to_variable text { report_check_types -max_slew -violators }]
+    set count [regexp -all -line {\(VIOLATED\)$} $text]
+    puts [format "Via round: %s, setup %.2f ps (SS), hold %.2f ps, %d slew violations" \
+        $label [worst_slack -max] [worst_slack -min] $count]
+}
+via_figures before
+
+# Drivers of nets whose slew comes within the margin of its limit
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+    set_max_transition [expr {$data_slew_limit * (1.0 - $via_slew_margin / 100.0)}] [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    read_constraints
+    set changed 0
+    foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst eq "NULL" || [on_clock_net $inst]} continue
+            set twin [faster_twin $inst]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            lappend swapped $inst
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+via_figures "slew drivers ([llength $swapped] cells)"
+
+# Cells on paths short of the setup margin, the slowest of each path first,
+# while hold keeps its floor
+set hold_floor [expr {min($vt_hold_margin, [worst_slack -min])}]
+for {set round 0} {$round < 8 && [worst_slack -max] < $via_setup_margin} {incr round} {
+    set batch {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                          -slack_max $via_setup_margin] {
+        set best NULL
+        set best_delay 0.0
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set delay [expr {$arrival - $previous}]
+                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst ne "NULL" && $delay > $best_delay && $inst ni $batch && ![on_clock_net $inst]
+                    && [faster_twin $inst] ne "NULL"} {
+                    set best $inst
+                    set best_delay $delay
+                }
+            }
+            set previous $arrival
+        }
+        if {$best ne "NULL"} { lappend batch $best }
+    }
+    if {![llength $batch]} break
+    set masters [lmap inst $batch {$inst getMaster}]
+    foreach inst $batch { $inst swapMaster [faster_twin $inst] }
+    if {[worst_slack -min] < $hold_floor} {
+        foreach inst $batch master $masters { $inst swapMaster $master }
+        puts "Via round: setup batch $round taken back for hold"
+        break
+    }
+    lappend swapped {*}$batch
+    via_figures "setup batch $round ([llength $batch] cells)"
+}
+puts [format "Via round: %d cells to a faster flavour, %d of %d cells SLVT now (%.1f%%)" [llength $swapped] \
     [llength [slvt_cells]] $total [expr {100.0 * [llength [slvt_cells]] / $total}]]

@@ -1,10 +1,11 @@
 # ============================================================================
 # guides.tcl
-# Closing-link far stages beside the outer partitions
+# Placement guides for the closing link's stages
 # ============================================================================
 
 # The strip ring's closing link crosses the die in three register stages
-# each way. The placer puts the far stage near the middle stage, about
+# each way, from u_engine3's east pins to u_engine0's west pins (strip) and
+# back (return). The placer puts the far stage near the middle stage, about
 # 600 um short of the receiving partition, whose input then missed setup by
 # up to 46 ps, and it left the first ready stage, which takes the receiving
 # partition's late ready output, as far off. Both start beside the receiving
@@ -53,4 +54,17 @@ guide closing_west $west_x0 $guide_y0 [expr {$west_x0 + $link_guide_w}] $guide_y
 }
 guide closing_east $east_x0 $guide_y0 [expr {$east_x0 + $link_guide_w}] $guide_y1 {
     u_closing_return.far_data_inverted* u_closing_return.valid_stage?2?* u_closing_return.ready_stage?0?*
+}
+
+# The near and middle stages split the rest of the way. Left free, the
+# near stage drifted about 450 um from its sender, whose output leaves the
+# partition 620 ps after its clock pin, and missed setup by 7 ps.
+set core_w [expr {$core_x1 - $core_x0}]
+foreach {name share patterns} [list \
+    return_near   $link_near_share   {u_closing_return.near_data* u_closing_return.valid_stage?0?* u_closing_return.ready_stage?2?*} \
+    return_middle $link_middle_share {u_closing_return.middle_data* u_closing_return.valid_stage?1?* u_closing_return.ready_stage?1?*} \
+    strip_near    [expr {1.0 - $link_near_share}]   {u_closing_strip.near_data* u_closing_strip.valid_stage?0?* u_closing_strip.ready_stage?2?*} \
+    strip_middle  [expr {1.0 - $link_middle_share}] {u_closing_strip.middle_data* u_closing_strip.valid_stage?1?* u_closing_strip.ready_stage?1?*}] {
+    set x0 [expr {$core_x0 + $share * $core_w - $link_guide_w / 2}]
+    guide $name $x0 $guide_y0 [expr {$x0 + $link_guide_w}] $guide_y1 $patterns
 }

@@ -70,7 +70,7 @@ set row_min_width     5.0
 set power_pin_layer   M7
 set strap_pitch_m5    5.4
 set strap_pitch_m6    5.4
-set strap_pitch_m7    10.8
+set strap_pitch_m7    5.4
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -88,9 +88,12 @@ set scan_chain_limit  600
 # ----------------------------------------------------------------------------
 
 # The closing link's far stages start in a box beside each outer
-# partition's outer corner
+# partition's outer corner, the near and middle stages at shares of the
+# core's width from the sender
 set link_guide_w      30.0      ;# um
 set link_guide_h      40.0      ;# um
+set link_near_share   0.30      ;# of the core's width from the sender
+set link_middle_share 0.65
 
 set place_density     0.55
 
@@ -125,6 +128,11 @@ set clock_port_buffer    BUFx16f_ASAP7_75t_R ;# beside the clock pin, so the por
 set clock_balance_window 10      ;# ps
 set clock_balance_steps  12
 
+# Collector inputs clocked late, for partitions' outputs that cross the band
+set delayed_input_partitions {0 1}
+set input_delay_cell     BUFx6f_ASAP7_75t_R
+set input_delay_cells    2
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -133,6 +141,12 @@ set setup_margin        10      ;# ps
 set slew_margin         10      ;# percent of each slew limit kept in hand
 set hold_margin         6       ;# ps
 
+# The routed repair's extraction leaves out the vias' resistance, and the
+# top's routed paths of many short hops read 8 to 20 ps slower at sign-off,
+# with slews up to 3 ps higher. The repair aims that much higher.
+set routed_setup_margin 20      ;# ps
+set routed_slew_margin  15      ;# percent
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
@@ -140,8 +154,13 @@ set hold_margin         6       ;# ps
 set vt_share_target     0.23    ;# SLVT share left after recovery, under the 25% limit
 set vt_slack_least      60      ;# ps, setup slack of a cell that may move to LVT
 set vt_batch            400     ;# cells swapped between timing updates
-set vt_setup_margin     0       ;# ps, least setup slack after a batch
+set vt_setup_margin     15      ;# ps, least setup slack after a batch
 set vt_hold_margin      6       ;# ps, least hold slack after a batch
+
+# Round on parasitics with the vias' resistance
+set data_slew_limit     70      ;# ps, the SDC's
+set via_slew_margin     3       ;# percent of the slew limit kept in hand
+set via_setup_margin    6       ;# ps
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
