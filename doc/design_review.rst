@@ -214,4 +214,11 @@ Partition assertions wait for a reset  The top's gate-level sign-off runs start 
                                        whole run 13). Each assertion now waits for a flag that
                                        starts clear and is set by the reset. Synthesis drops the
                                        flag with the assertions, and the netlist is unchanged.
+Partition assertions wait for eight    From the third random start of the top's final netlist, the
+cycles of reset                        reset pipeline passed a short pulse before the real reset,
+                                       which set the flag and left the loader half reset, and its
+                                       first assertion fired at 2 ns (gatesim, top's whole run
+                                       14). The flag now needs eight consecutive cycles of reset,
+                                       which the interface requires of every reset. The netlist
+                                       is unchanged.
 =====================================  ===========================================================

@@ -209,13 +209,20 @@ module lf_loader
   assign edges_done = (edge_beat == 7'd97) && (slot_valid == '0);
   assign idle       = (pixel_beat == '0) && (edge_beat == '0);
 
-  // Assertions judge the design only once a reset has reached it: from a random start
-  // state, the registered reset arrives a few cycles after the first edge. The flag
-  // starts clear in simulation; synthesis drops it with the assertions.
-  logic assertions_armed = 1'b0;
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       assertions_armed <= 1'b1;
     end
   end
