@@ -121,6 +121,16 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 125,761 placed cells
+   * - 14 top sign-off closure
+     - broom_lf
+     - sign-off
+     - +5.0 (flow +7.0)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 128,859 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` (run 12) and ``broom_lf_routed.png`` (run 13).
+routed databases are ``lf_engine_routed.png`` (run 12, the same layout as the partition's run in
+run 14) and ``broom_lf_routed.png`` (run 14).
