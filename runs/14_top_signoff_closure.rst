@@ -103,12 +103,12 @@ and DRC 0 beyond the stock block's.
 
 The sign-off command ran in full on layout e from a clean checkout of the commit that drops the
 top's slack, electrical and gate-level pending rows, with the partition's run of section 4 in
-place. Its verdict lines, as far as the run had come when this record was written (two hours
-in)::
+place. Its verdict lines, as far as the run had come when this record was written (about 90
+minutes in)::
 
     PASS  lock, size, structure, design, bench, equiv, crossings, coverage, placement, rtl,
           grid, mutants, electrical, parasitics, slack, corners, lvs, power, macros,
-          exceptions, clocks, constrained, sdc
+          exceptions, clocks, constrained, sdc, routing
     FAIL  gatesim      12 of 24 items passed
             fail final/test=workload: fails from seed3: %Error: lf_loader.sv:227: Assertion
             failed in broom_lf_tb.dut.u_u_engine3.u_loader
@@ -116,8 +116,9 @@ in)::
             fail drop/VDD: 1.4503 % (at most 1), 10.2 mV at u_engine1 (433.404, 278.229)
             fail drop/VSS: 1.4493 % (at most 1), 10.1 mV at u_engine3 (1004.51, 277.845)
 
-The drc check had finished 180 of its 882 windows, and routing, levels and goals had not
-reported, so the run has no verdict line or report.json here. Its timing, read from the
+The routing check (router violations, opens and shorts) passed after 88 minutes. The drc
+check had finished 251 of its 882 windows, and levels and goals had not reported, so the run
+has no verdict line or report.json here. Its timing, read from the
 command's own timing tables, is listed below.
 
 ==========  ===============  ===============  =====

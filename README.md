@@ -44,7 +44,7 @@ run 14 (both levels); the layouts are the ones that run 14 signed off.
 | Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 98.9% | sign-off, run 14 |
 | Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 26 and 18 | sign-off, run 14 |
 | Cells (estimates) | 26,000 and 17,000 | 59,214 and about 25,500 synthesized | sign-off, run 14; top synthesis |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top FAIL on gate-level runs, IR open, DRC unfinished | run 14 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top FAIL on gate-level runs, IR open, DRC unfinished (routing passes) | run 14 |
 
 ## Status
 
