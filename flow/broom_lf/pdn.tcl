@@ -8,9 +8,10 @@
 # ----------------------------------------------------------------------------
 
 # M7 straps run north over the partitions and cross their M6 pins. The
-# spine has M5 and M6 straps of its own. The M7 straps stand 5.4 um apart,
-# since at 10.8 um the partitions' current dropped 2.2% on its way from
-# the feed rows, against the top's 1% share.
+# spine has M5 and M6 straps of its own. Each partition's current enters
+# its M6 pins near the middle and leaves them through the nearest M7
+# straps, so the M7 pitch sets the top's drop: 2.2% at 10.8 um, 1.45% at
+# 5.4 um and 0.45% at 2.7 um, against the top's 1% share.
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

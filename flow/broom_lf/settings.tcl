@@ -70,7 +70,7 @@ set row_min_width     5.0
 set power_pin_layer   M7
 set strap_pitch_m5    5.4
 set strap_pitch_m6    5.4
-set strap_pitch_m7    5.4
+set strap_pitch_m7    2.7
 
 # ----------------------------------------------------------------------------
 # Scan
