@@ -112,14 +112,18 @@ puts [format "SLVT recovery: %d cells to LVT, %d of %d cells SLVT now (%.1f%%)" 
 # the kit's resistances give. The same wires are extracted again with every
 # cut's resistance, and cells on late paths and drivers of slow nets take a
 # faster threshold flavour of the same footprint, which needs no new wires.
-set via_def  $results/6_1_vias.def
-set via_spef $results/6_1_vias.spef
-write_def $via_def
-exec env VIA_DEF=$via_def VIA_SPEF=$via_spef {*}$::env(VIA_EXTRACTION) $block/via_extraction.tcl \
-    > $results/6_1_vias.log 2>@ stderr
-foreach view_corner $corners {
-    read_spef -corner $view_corner $via_spef
+proc read_via_parasitics {} {
+    set via_def  $::results/6_1_vias.def
+    set via_spef $::results/6_1_vias.spef
+    write_def $via_def
+    exec env VIA_DEF=$via_def VIA_SPEF=$via_spef {*}$::env(VIA_EXTRACTION) $::block/via_extraction.tcl \
+        >> $::results/6_1_vias.log 2>@ stderr
+    foreach view_corner $::corners {
+        read_spef -corner $view_corner $via_spef
+    }
 }
+file delete $results/6_1_vias.log
+read_via_parasitics
 
 proc faster_twin {inst} {
     set master [[$inst getMaster] getName]
@@ -144,16 +148,24 @@ proc via_figures {label} {
 }
 via_figures before
 
-# Drivers of nets whose slew comes within the margin of its limit
-set swapped {}
-for {set round 0} {$round < 3} {incr round} {
-    set_max_transition [expr {$data_slew_limit * (1.0 - $via_slew_margin / 100.0)}] [current_design]
+# Pins whose slew comes within the margin of the data limit
+proc slow_pins {} {
+    set_max_transition [expr {$::data_slew_limit * (1.0 - $::via_slew_margin / 100.0)}] [current_design]
     with_output_to_variable text { report_check_types -max_slew -violators }
     read_constraints
-    set changed 0
+    set pins {}
     foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        if {$pin eq ""} continue
+        if {$pin ne ""} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Drivers of those pins' nets
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach pin [slow_pins] {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
             if {$inst eq "NULL" || [on_clock_net $inst]} continue
@@ -207,3 +219,75 @@ for {set round 0} {$round < 8 && [worst_slack -max] < $via_setup_margin} {incr r
 }
 puts [format "Via round: %d cells to a faster flavour, %d of %d cells SLVT now (%.1f%%)" [llength $swapped] \
     [llength [slvt_cells]] $total [expr {100.0 * [llength [slvt_cells]] / $total}]]
+
+# ----------------------------------------------------------------------------
+# Buffers on slow nets
+# ----------------------------------------------------------------------------
+
+# A net still over the limit has a driver at the fastest flavour already and
+# a wire that detours round the macros' pin channels. Its loads move behind a
+# new buffer halfway along, and only that net and the new one are routed again.
+set slow_nets {}
+foreach pin [slow_pins] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $slow_nets} continue
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] || [on_clock_net [$driver getInst]]} continue
+    lappend slow_nets $net
+}
+
+if {[llength $slow_nets]} {
+    global_route -start_incremental
+    set buffer_master [[ord::get_db] findMaster $slow_net_buffer]
+    set count 0
+    foreach net $slow_nets {
+        set loads {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            set inst_box [[$iterm getInst] getBBox]
+            set centre [list [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}] \
+                [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]]
+            if {[$iterm isOutputSignal]} {
+                set from $centre
+            } else {
+                lappend loads $iterm
+                incr x [lindex $centre 0]
+                incr y [lindex $centre 1]
+            }
+        }
+        set to [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+        set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master slow_net_buffer$count]
+        set behind [odb::dbNet_create [ord::get_db_block] slow_net$count]
+        $behind setSigType SIGNAL
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $behind
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $behind
+        $buffer setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+    }
+    global_connect
+
+    # Only the new buffers may move in legalization
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match slow_net_buffer* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $results/6_1_eco_drc.rpt -verbose 1
+    read_via_parasitics
+    via_figures "buffers on slow nets ($count)"
+}

@@ -161,6 +161,7 @@ set vt_hold_margin      6       ;# ps, least hold slack after a batch
 set data_slew_limit     70      ;# ps, the SDC's
 set via_slew_margin     3       ;# percent of the slew limit kept in hand
 set via_setup_margin    6       ;# ps
+set slow_net_buffer     BUFx12f_ASAP7_75t_L   ;# halfway along a net still over the slew limit
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
