@@ -11,7 +11,7 @@
 # spine has M5 and M6 straps of its own. Each partition's current enters
 # its M6 pins near the middle and leaves them through the nearest M7
 # straps, so the M7 pitch sets the top's drop: 2.2% at 10.8 um, 1.45% at
-# 5.4 um and 0.45% at 2.7 um, against the top's 1% share.
+# 5.4 um and 0.97% at 2.7 um, against the top's 1% share.
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
