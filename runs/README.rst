@@ -130,7 +130,16 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 128,859 placed cells
+   * - 15 top grid and sign-off
+     - broom_lf
+     - sign-off
+     - +1.2 (flow +5.3)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 129,179 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` (run 12, the same layout as the partition's run in
-run 14) and ``broom_lf_routed.png`` (run 14).
+routed databases are ``lf_engine_routed.png`` (run 12, the same layout as the partition's runs in
+runs 14 and 15) and ``broom_lf_routed.png`` (run 15).

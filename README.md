@@ -11,7 +11,7 @@ engine with two superblock buffers in eight SRAM macros), hardened once and plac
 
 ![Routed top broom_lf with its four partitions](runs/broom_lf_routed.png)
 
-The routed top of run 14 is shown, with the four partitions along the north edge and the
+The routed top of run 15 is shown, with the four partitions along the north edge and the
 thirteen line-buffer macros in facing pairs along the south edge. VP9 is not supported: its
 16-wide filter reads eight rows above in every plane, which needs 5,160 line-buffer words against
 the 3,328 of the thirteen macros (Broom-LF Specification, section 1).
@@ -20,45 +20,42 @@ the 3,328 of the thirteen macros (Broom-LF Specification, section 1).
 
 The table holds every target of the specification against the last measured figure and the run
 that measured it. Runs are described in `runs/`. Sign-off figures come from the whole runs of
-run 14 (both levels); the layouts are the ones that run 14 signed off.
+run 15 (both levels); the layouts are the ones that run 15 signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles, worst-case superblock | at most 3,400 | 3,277 | bench, workload run |
 | Cycles between output units, sustained | at most 850 | 787 (5.7 Gpixel/s of luma) | bench, workload run |
-| Partition setup, SS / FF, func | no negative slack | +11.4 / +184.1 ps (shift +3,647.8 / +3,820.5 ps) | sign-off, run 14 |
-| Partition hold, SS / FF | no negative slack | +21.1 / +8.5 ps in func and shift | sign-off, run 14 |
-| Top setup, SS / FF, func | no negative slack | +5.0 / +277.5 ps (shift +326.2 / +623.5 ps), TNS 0 | sign-off, run 14 |
-| Top hold, SS / FF | no negative slack | +34.4 / +12.0 ps in func and shift | sign-off, run 14 |
-| Flat timing across both levels, register paths | no negative slack | func SS +14.9 / +21.2 ps (setup / hold), FF +358.5 / +8.6; shift SS +380.9 / +21.2, FF +669.4 / +8.6 | checks/flat_timing.sh, run 14 |
-| Transition, data and clock | 70 ps, 40 ps | both levels pass | sign-off, run 14 |
-| Clock skew at the registers | at most 100 ps | partition alone 53.9 ps (sign-off); flat across both levels 180.6 ps at SS, port registers 90.6 ps | run 14, checks/flat_timing.sh |
-| Partition utilization | 56% | 57.3% routed | sign-off, run 14 |
-| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 14 |
-| Trunk wire on trunk layers | at least 95% | partition 98.9% (M5-M6), top 98.4% (M6-M7) | checks/trunk_share.py, run 14 |
-| SLVT share | at most 25% of cells | partition 16.0%, top 22.9% | checks/slvt_share.py, run 14 |
-| Static IR drop per level | 1.0% | partition 0.40%; top 1.45% on each rail | sign-off, run 14 |
-| Scan chains | at most about 600 flops | partition 36 of 576-577, top 172 of 275-577, each shifted through in simulation | checks/scan_shift.sh, run 14 |
+| Partition setup, SS / FF, func | no negative slack | +11.4 / +184.1 ps (shift +3,647.8 / +3,820.5 ps) | sign-off, run 15 |
+| Partition hold, SS / FF | no negative slack | +21.1 / +8.5 ps in func and shift | sign-off, run 15 |
+| Top setup, SS / FF, func | no negative slack | +1.2 / +264.9 ps (shift +327.8 / +626.4 ps), TNS 0 | sign-off, run 15 |
+| Top hold, SS / FF | no negative slack | +33.9 / +11.7 ps in func and shift | sign-off, run 15 |
+| Flat timing across both levels, register paths | no negative slack | func SS +5.2 / +21.2 ps (setup / hold), FF +363.6 / +8.6; shift SS +489.9 / +21.2, FF +717.0 / +8.6 | checks/flat_timing.sh, run 15 |
+| Transition, data and clock | 70 ps, 40 ps | both levels pass (top data 68.5 ps, clock 30.5 ps at TT) | sign-off, run 15 |
+| Clock skew at the registers | at most 100 ps | partition alone 53.9 ps, top's own registers 108.8 ps (sign-off); flat across both levels 197.4 ps at SS, port registers 103.8 ps | run 15, checks/flat_timing.sh |
+| Partition utilization | 56% | 57.3% routed | sign-off, run 15 |
+| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 15 |
+| Trunk wire on trunk layers | at least 95% | partition 98.9% (M5-M6, layout of run 12), top 98.6% (M6-M7) | checks/trunk_share.py, run 15 |
+| SLVT share | at most 25% of cells | partition 16.0% (layout of run 12), top 22.8% | checks/slvt_share.py, run 15 |
+| Static IR drop per level | 1.0% | partition 0.40%; top 0.97% on each rail | sign-off, run 15 |
+| Scan chains | at most about 600 flops | partition 36 of 576-577 (layout of run 12), top 172 of 275-577 (run 15), each shifted through in simulation | checks/scan_shift.sh |
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
 | Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
-| Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 98.9% | sign-off, run 14 |
-| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 26 and 18 | sign-off, run 14 |
-| Cells (estimates) | 26,000 and 17,000 | 59,214 and about 25,500 synthesized | sign-off, run 14; top synthesis |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top FAIL on gate-level runs, IR open, DRC unfinished (routing passes) | run 14 |
+| Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 99.0% | sign-off, run 15 |
+| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 26 and 18 | sign-off, run 15 |
+| Cells (estimates) | 26,000 and 17,000 | 59,214 and 25,735 synthesized | sign-off, run 15 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top PASS (29 checks) | run 15 |
 
 ## Status
 
-The design is **not signed off**. In run 14 the partition `lf_engine` passes its whole sign-off
-run (SIGNOFF PASS, 28 checks), and the top meets setup, hold and every slew, capacitance and
-fanout limit at sign-off in both modes. The top's whole run fails on one check: from the third
-random start, its final-netlist gate-level runs stopped on a partition assertion after a short
-reset pulse that the random state passed down the reset pipeline. The partition's assertions
-now wait for eight cycles of reset (a change after run 14, listed in the design review), and
-all 48 final-netlist runs of that sign-off's harness pass with it, but both levels' whole runs
-are due again on this RTL. The top's static drop is 1.45% on each rail against its 1% share,
-the flat clock skew is 181 ps against 100, and the top's DRC, which checks 882 windows, had not
-finished when run 14 was recorded. Both levels are well above the plan's cell estimates. The
-open items, each with its figure and cause, stand in `signoff/pending`.
+Both levels pass their whole sign-off runs in run 15: the partition `lf_engine` with SIGNOFF
+PASS on 28 checks and the top `broom_lf` with SIGNOFF PASS on 29, including DRC, LVS, static IR
+drop and the gate-level runs. The top's setup slack at SS is thin (+1.2 ps), as is its drop
+(0.97% against its 1% share). The hand-off is not complete against the specification: the flat
+clock skew across both levels is 197 ps against 100 (port registers at the partition pins
+within 104 ps), and the top's own registers read 108.8 ps at sign-off, which the command
+reports without judging. Both levels are well above the plan's cell estimates. The open items,
+each with its figure and cause, stand in `signoff/pending`.
 
 The RTL is frozen (Broom-LF Design Review, section 4): a later change needs a reason from a
 report, a review finding or a failing test.
