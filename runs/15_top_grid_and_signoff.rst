@@ -120,7 +120,11 @@ Scan shift                      PASS: 172 chains of 275 to 577 flops, 96,988 sca
 The flat clock figures are worse than run 14's (180.6 and 90.6 ps at SS): the top's tree was
 built again over the denser M7, and the port registers' spread crossed 100 ps. The top's tree
 is deep (about 20 buffer levels to 836 ps at SS), and a partition's own registers span 125 ps,
-so the flat figure can't reach 100 ps without rebuilding both levels' trees.
+so the flat figure can't reach 100 ps without rebuilding both levels' trees. A session on the
+layout of run 14 also read the timer's path skew (``worst_clock_skew``, launch against capture
+with OCV and the common path credit): 306.7 ps for setup and 216.3 ps for hold at SS, 173.5 and
+117.6 ps at FF. It was not adopted as the check's measure, since it took ten minutes a corner,
+and the check still holds the spread of all registers.
 
 7 Not run
 =========
