@@ -26,12 +26,22 @@ proc register_clock {pin} {
 # Insertion delay of each level
 # ----------------------------------------------------------------------------
 
+# The SRAMs' Liberty marks them as memories, not macros, so both
+# properties are read.
+proc is_macro_cell {cell} {
+    expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
+}
+
 set groups {}
+set macros {}
 foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
         set value [latency $pin]
         if {$value eq ""} continue
+        if {[is_macro_cell [get_cells -of_objects $pin]]} {
+            dict lappend macros [get_name $clock] $value
+            continue
+        }
         set owner $level
         regexp {^(u_engine\d+)/} [get_full_name $pin] -> owner
         dict lappend groups "[get_name $clock] $owner" $value
@@ -42,6 +52,13 @@ dict for {group values} $groups {
     puts [format "Clock %-24s %6d registers, insertion %.1f to %.1f ps, mean %.1f" $group [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Macros are reported apart: their clock gates tap the tree early, so
+# that each macro is clocked ahead of the registers that drive it.
+dict for {clock values} $macros {
+    puts [format "Clock %-24s %6d macros, insertion %.1f to %.1f ps (not judged)" "$clock macros" [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # Registers of one clock at every level together. Clock gates and macros
