@@ -23,3 +23,11 @@ proc repair_on_extracted_wires {rules} {
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]
 }
+
+# Hold alone on extracted wires, after a change of the clock's leaves. Setup
+# is aimed at no margin, so that only hold cells go in.
+proc repair_hold_on_extracted_wires {rules} {
+    repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin -skip_design \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]
+}
