@@ -291,3 +291,169 @@ if {[llength $slow_nets]} {
     read_via_parasitics
     via_figures "buffers on slow nets ($count)"
 }
+
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+
+# Read flat at SS, the routed top's registers arrived from 798 to 908 ps and
+# the partitions' from 837 to 905 ps, so their earliest leaves set the spread
+# across both levels, which must stay within 100 ps. Each leaf whose earliest
+# register comes more than the trim window ahead of the top's mean gets a
+# delay buffer ahead of its driver. A leaf whose registers launch paths with
+# less setup slack than the buffer would take keeps its place, and so does
+# one whose latest register would pass the ceiling. Buffers whose registers
+# still end short of the setup margin once timed are taken out again. The
+# paths that the later clock leaves short of hold get hold cells once the
+# buffers are routed.
+
+proc clock_input_name {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# Top registers of the clock by their leaf driver, with arrivals at SS
+proc leaf_groups {clock} {
+    set groups {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        set arrival [pin_arrival $pin $::corner]
+        if {$arrival eq ""} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        dict lappend groups [get_full_name [get_cells -of_objects $driver]] [list $cell $arrival]
+    }
+    return $groups
+}
+
+# Least setup slack of the paths a group's registers launch, and least hold
+# slack of the paths they capture
+proc group_room {members} {
+    set setup 1e30
+    set hold 1e30
+    foreach member $members {
+        set cell [lindex $member 0]
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value] && $value < $setup} { set setup $value }
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} continue
+            set value [get_property $pin slack_min]
+            if {[string is double -strict $value] && $value < $hold} { set hold $value }
+        }
+    }
+    list $setup $hold
+}
+
+proc group_span {members} {
+    set arrivals [lmap member $members {lindex $member 1}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc untrim {buffer} {
+    set inst   [[ord::get_db_block] findInst $buffer]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set groups [leaf_groups $clock_trim_clock]
+set all_arrivals {}
+dict for {driver members} $groups { lappend all_arrivals {*}[lmap member $members {lindex $member 1}] }
+set mean    [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+set floor   [expr {$mean - $clock_trim_window}]
+set ceiling [expr {$mean + $clock_trim_ceiling}]
+puts [format "Clock trim: %d registers on %d leaves at %s from %.1f to %.1f ps, mean %.1f, floor %.1f" \
+    [llength $all_arrivals] [dict size $groups] $corner [tcl::mathfunc::min {*}$all_arrivals] \
+    [tcl::mathfunc::max {*}$all_arrivals] $mean $floor]
+
+set setup_floor [expr {min($via_setup_margin, [worst_slack -max])}]
+set hold_floor  [expr {min($vt_hold_margin, [worst_slack -min])}]
+set trims {}
+set kept  {}
+global_route -start_incremental
+dict for {driver members} $groups {
+    lassign [group_span $members] early late
+    if {$early >= $floor} continue
+    lassign [group_room $members] setup hold
+    if {$setup < $clock_trim_setup_room || $late + $clock_trim_step > $ceiling} {
+        lappend kept $driver
+        puts [format "Clock trim: %s keeps its place, %d registers from %.1f ps, setup %.1f, hold %.1f ps" \
+            $driver [llength $members] $early $setup $hold]
+        continue
+    }
+    set inst [[ord::get_db_block] findInst $driver]
+    set pin_name [clock_input_name $inst]
+    set input_net [[$inst findITerm $pin_name] getNet]
+    lassign [$inst getLocation] x y
+    set buffer [get_full_name [insert_buffer -buffer_cell $clock_trim_buffer \
+        -load_pins [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == $pin_name"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_trim -net_name clock_trim]]
+    dict set trims $buffer [list $driver $input_net]
+}
+puts "Clock trim: [dict size $trims] buffers ahead of early leaves, [llength $kept] leaves kept"
+
+# Buffers whose registers end short of the setup margin go back. Hold is
+# repaired once the buffers are routed.
+for {set round 0} {$round < 3} {incr round} {
+    set removed 0
+    if {[worst_slack -max] >= $setup_floor} break
+    dict for {buffer entry} $trims {
+        lassign [group_room [dict get $groups [lindex $entry 0]]] setup hold
+        if {$setup >= $setup_floor} continue
+        untrim $buffer
+        dict unset trims $buffer
+        incr removed
+    }
+    puts [format "Clock trim: %d buffers taken back, setup %.1f ps, hold %.1f ps" $removed \
+        [worst_slack -max] [worst_slack -min]]
+    if {!$removed} break
+}
+if {[worst_slack -max] < $setup_floor} {
+    error [format "clock trim: setup %.1f ps below the floor" [worst_slack -max]]
+}
+
+if {[dict size $trims]} {
+    dict for {buffer entry} $trims {
+        set net [lindex $entry 1]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_connect
+
+    # Only the new buffers may move in legalization
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $trims [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+global_route -end_incremental
+if {[dict size $trims]} {
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $results/6_1_eco_drc.rpt -verbose 1
+    read_via_parasitics
+    via_figures "clock trim routed"
+    if {[worst_slack -min] < $hold_floor} {
+        repair_hold_on_extracted_wires $extraction_rules
+        read_via_parasitics
+    }
+}
+set after {}
+dict for {driver members} [leaf_groups $clock_trim_clock] { lappend after {*}[lmap member $members {lindex $member 1}] }
+set short 0
+foreach arrival $after { if {$arrival < $floor} { incr short } }
+puts [format "Clock trim: registers at %s from %.1f to %.1f ps after %d buffers, %d still under the floor" $corner \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [dict size $trims] $short]
+via_figures "clock trim"

@@ -163,6 +163,14 @@ set via_slew_margin     3       ;# percent of the slew limit kept in hand
 set via_setup_margin    6       ;# ps
 set slow_net_buffer     BUFx12f_ASAP7_75t_L   ;# halfway along a net still over the slew limit
 
+# Clock trim of the top's earliest leaves (at SS, on parasitics with the vias)
+set clock_trim_clock    core_clk
+set clock_trim_buffer   BUFx4_ASAP7_75t_R
+set clock_trim_step     30      ;# ps, the buffer's delay at SS, for the ceiling
+set clock_trim_window   14      ;# ps, leaves whose earliest register comes further ahead of the mean
+set clock_trim_ceiling  40      ;# ps, latest register of a trimmed leaf after the mean
+set clock_trim_setup_room 40    ;# ps, least setup slack of the paths a trimmed leaf launches
+
 # ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
