@@ -139,7 +139,16 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 129,179 placed cells
+   * - 16 clock trim
+     - broom_lf
+     - sign-off
+     - +1.2 (flow +1.0)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 130,257 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
 routed databases are ``lf_engine_routed.png`` (run 12, the same layout as the partition's runs in
-runs 14 and 15) and ``broom_lf_routed.png`` (run 15).
+runs 14 and 15) and ``broom_lf_routed.png`` (run 16).
