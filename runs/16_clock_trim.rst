@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 16: clock trim of the top's leaves
-=====================================
+======================================
 
 1 Cause
 =======
@@ -83,11 +83,11 @@ Flat timing (both levels)       PASS: func SS +1.0 / +21.2 ps (setup / hold), FF
 SLVT share                      PASS: 22.6% of 130,257 cells (LVT 18.9%)
 Trunk on M6-M7                  PASS: 98.6% of 18,142 um
 Channels                        PASS: 7.99 to 8.05 um
+Scan shift                      PASS: 172 chains of 275 to 577 flops, 96,988 scan flops,
+                                each shifted through and seen at scan_out (47 minutes)
 ==============================  ==========================================================
 
 The flat SS setup slack fell from +5.2 to +1.0 ps.
-The flat SS setup slack fell from +5.2 to +1.0 ps. The scan shift simulation of the rebuilt top
-is in section 5.
 
 4 Top sign-off
 ==============

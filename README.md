@@ -38,7 +38,7 @@ run 15 (partition) and run 16 (top); the layouts are the ones that those runs si
 | Trunk wire on trunk layers | at least 95% | partition 98.9% (M5-M6, layout of run 12), top 98.6% (M6-M7) | checks/trunk_share.py, run 16 |
 | SLVT share | at most 25% of cells | partition 16.0% (layout of run 12), top 22.6% | checks/slvt_share.py, run 16 |
 | Static IR drop per level | 1.0% | partition 0.40%; top 0.97% on each rail | sign-off, runs 15 and 16 |
-| Scan chains | at most about 600 flops | partition 36 of 576-577 (layout of run 12), top 172 of 275-577 (run 15), each shifted through in simulation | checks/scan_shift.sh |
+| Scan chains | at most about 600 flops | partition 36 of 576-577 (layout of run 12), top 172 of 275-577 (run 16), each shifted through in simulation | checks/scan_shift.sh |
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
 | Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
 | Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 99.0% | sign-off, runs 15 and 16 |
