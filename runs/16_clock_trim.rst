@@ -39,26 +39,29 @@ of the top's mean arrival gets a ``BUFx4`` ahead of its driver's clock input, un
 registers launch paths with under 40 ps of setup slack or its latest register would end over
 40 ps after the mean. The buffers are legalized alone, with every other cell locked, the nets
 they cut are routed again incrementally, and the hold misses that the later clocks leave are
-repaired on extracted wires by the layout tool's routed repair with no setup margin. Trials of the stage on run 15's filled
-database, with the stage's own arrivals at SS (about 6 ps later than the flat session's):
+repaired on extracted wires by the layout tool's routed repair with no setup margin. Trials of
+the stage on run 15's filled database, with the stage's own arrivals at SS (about 6 ps later
+than the flat session's):
 
-==  ===========  =============================================  =================================
-Tr  Window       Treatment of hold                              Result
-==  ===========  =============================================  =================================
-a   12 ps        leaves with under 25 ps of hold slack kept      172 of 248 leaves kept, earliest
-                                                                register unchanged (804.3 ps)
-b   18 ps        leaves kept under 8 ps; buffers taken back      28 of 87 buffers taken back,
-                 where hold fell under 6 ps                     earliest 807.2 ps, hold 5.6 ps
-c   18 ps        all buffers kept, hold repaired after routing  87 buffers, 686 hold cells,
-                                                                earliest 816.0 ps, hold 11.6 ps
-d   14 ps        as c                                           172 buffers, 906 hold cells,
-                                                                earliest 818.3 ps, setup 1.26 ps,
-                                                                hold 11.58 ps
-==  ===========  =============================================  =================================
+==  ======  ==================================  ==================================
+Tr  Window  Treatment of hold                   Result
+==  ======  ==================================  ==================================
+a   12 ps   leaves with under 25 ps of hold     172 of 248 leaves kept, earliest
+            slack kept                          register unchanged (804.3 ps)
+b   18 ps   leaves kept under 8 ps; buffers     28 of 87 buffers taken back,
+            taken back where hold fell under    earliest 807.2 ps, hold 5.6 ps
+            6 ps
+c   18 ps   all buffers kept, hold repaired     87 buffers, 686 hold cells,
+            after routing                       earliest 816.0 ps, hold 11.6 ps
+d   14 ps   as c                                172 buffers, 906 hold cells,
+                                                earliest 818.3 ps, setup 1.26 ps,
+                                                hold 11.58 ps
+==  ======  ==================================  ==================================
 
 Trial d was adopted (window 14 ps). Keeping hold-limited leaves in place (a, b) left the
-earliest registers where they were: most of the earliest leaves had under 25 ps of hold slack. The flow rebuilt at the commit that adds the trim gave the same ECO
-result as trial d, and the stage now takes about 9 minutes.
+earliest registers where they were: most of the earliest leaves had under 25 ps of hold slack.
+The flow rebuilt at the commit that adds the trim gave the same ECO result as trial d, and the
+stage now takes about 9 minutes.
 
 The rebuild ran the partition's flow again too, since the hold round sits in the extraction
 hook that both levels read. Every file that the partition's sign-off run of run 15 hashed came
