@@ -114,9 +114,12 @@ REPAIR_CORNERS := SS FF
 LAYOUT_SHARED = flow/load.tcl flow/report.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) \
     tools/tools.mk $(TRUNK_ROUTING) $(EXTRACTION)
 
+# Scripts that a stage's own script sources
+SOURCED_clock_tree := flow/scan_reorder.tcl
+
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,FROM)
 define layout_stage
-$(eval $(call stamp,$(1),$(2),flow/$(3).tcl $(call LAYOUT_SHARED,$(1)) \
+$(eval $(call stamp,$(1),$(2),flow/$(3).tcl $(SOURCED_$(3)) $(call LAYOUT_SHARED,$(1)) \
     $(if $(4),$(BUILD)/$(1)/stamps/$(4),$(BUILD)/$(1)/stamps/1_synth $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/stamps/abstract)),$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(if $(4),$(BUILD)/$(1)/$(4).odb,$(BUILD)/$(1)/1_synth.v $(if $(BLOCK_LEFS_$(1)),$(ABSTRACT)))
