@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven -routability_driven \
+    -keep_resize_below_overflow $place_keep_resize
 
 write_db $results/3_1_global.odb

@@ -97,6 +97,11 @@ set link_middle_share 0.65
 
 set place_density     0.55
 
+# The buses between the line buffer and the partitions need their
+# repeaters while cells spread: placed without them, the tree stage
+# started 220 ps short at SS.
+set place_keep_resize 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

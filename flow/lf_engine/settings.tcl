@@ -72,6 +72,11 @@ set scan_chain_limit  600
 
 set place_density     0.62
 
+# Buffers that global placement puts in while cells still spread were
+# mostly taken out again by the repair after the tree, so repair alone
+# buffers on the final places.
+set place_keep_resize 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
