@@ -70,6 +70,9 @@ for cell in merged.each_cell():
         print("GDS merge: error: no layout for %s" % cell.name)
         errors += 1
 
-merged.write(out_file)
+# Without dates, a rebuild from the same DEF writes the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_file, options)
 print("GDS merge: %s written, %d cells" % (out_file, merged.cells()))
 sys.exit(1 if errors else 0)
