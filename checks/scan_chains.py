@@ -14,7 +14,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
 CLOCKS = ("core_clk", "entropy_clk")
 HELD_HIGH = ("scan_enable", "test_mode", "core_rst_n", "entropy_rst_n")
@@ -165,7 +166,7 @@ def trace(modules, top):
                 if SCAN_FLOP.match(master) and pin == "SI":
                     found.append((instance, pins, inversions))
                 elif PASS_CELL.match(master) and pin == "A" and "Y" in pins:
-                    pending.append((nets.find(pins["Y"]), inversions + master.startswith("INV")))
+                    pending.append((nets.find(pins["Y"]), inversions + bool(INVERTER.match(master))))
         return found, ports
 
     chains, faults, chained = [], [], set()
