@@ -34,15 +34,19 @@ MACROS_lf_engine     := fakeram_256x128
 MACROS_broom_lf      := fakeram7_256x256 fakeram7_256x32 fakeram_256x64
 
 # The top reads the placed partition as a block: its LEF, and Liberty
-# written for each corner, which load.tcl picks by name.
+# written for each corner, which load.tcl picks by name, with the mean
+# clock arrival at its registers for the top's clock balance.
 BLACKBOXES_broom_lf  := lf_engine
 ABSTRACT_CORNERS     := SS TT FF
-ABSTRACT             := $(BUILD)/lf_engine/lf_engine.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/lf_engine/lf_engine_$(corner).lib)
+ABSTRACT             := $(BUILD)/lf_engine/lf_engine.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/lf_engine/lf_engine_$(corner).lib) \
+                        $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/lf_engine/lf_engine_$(corner).clock)
 BLOCK_LEFS_broom_lf  := $(BUILD)/lf_engine/lf_engine.lef
 BLOCK_LIBS_broom_lf  := $(BUILD)/lf_engine/lf_engine_%s.lib
+BLOCK_CLOCKS_broom_lf := $(BUILD)/lf_engine/lf_engine_%s.clock
 
 level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) BLOCK_DIR=flow/$(1) \
     MACROS='$(MACROS_$(1))' BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(BLOCK_LIBS_$(1))' \
+    BLOCK_CLOCKS='$(BLOCK_CLOCKS_$(1))' \
     NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILE=$(SDC_$(1))
 
 # ----------------------------------------------------------------------------

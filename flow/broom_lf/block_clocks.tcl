@@ -63,22 +63,17 @@ proc block_mean {corner} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# Insertion of a partition's view, midway between its shortest and longest
-# clock path at the smallest input slew
+# Mean clock arrival at a partition's registers, which its abstract step
+# writes for each corner
 proc view_insertion {corner} {
-    set view [format [lindex $::env(BLOCK_LIBS) 0] $corner]
-    set file [open $view]
+    set path [format [lindex $::env(BLOCK_CLOCKS) 0] $corner]
+    set file [open $path]
     set text [read $file]
     close $file
-    set paths {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind;" $text]
-        if {$at < 0 || ![regexp -start $at {values\("([-0-9.]+),} $text -> value]} {
-            error "block clocks: no $kind in $view"
-        }
-        lappend paths $value
+    if {![regexp {mean (-?[0-9.]+)} $text -> mean]} {
+        error "block clocks: no register mean in $path"
     }
-    expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}
+    return $mean
 }
 
 # ----------------------------------------------------------------------------

@@ -122,7 +122,8 @@ set macro_tap_repeater  BUFx12f_ASAP7_75t_R
 set macro_tap_spacing   50      ;# um, repeaters along a longer tap, for the 40 ps clock slew
 
 # The partitions' clock pins hang on a trunk of their own, and the register
-# tree waits at its root for their insertion from the SS view.
+# tree waits at its root until the top's registers are clocked with the
+# partitions' own, by the mean arrival that the abstract step writes (SS).
 set clock_block_masters  {lf_engine}
 set clock_block_pin      core_clk
 set trunk_drop           8.0     ;# trunk buffers this far below the pins they drive
