@@ -564,7 +564,8 @@ The figures of this section are plan figures.
 The partition's tree runs its trunk on M5 and M6 from the south-edge clock pin to leaf
 clusters. The top's trunk runs from its south pin on M7 and then east and west on M6 along the
 logic band, to the four partition clock pins and the spine's clusters, balanced to the
-partitions' insertion delay from their timing views. At least 95% of trunk wire length must lie
+mean clock arrival at the partitions' registers, which the partition's hand-off gives with its
+timing views. At least 95% of trunk wire length must lie
 on the trunk layers. Skew stays within 100 ps, and the port registers at both ends of the 890
 um spine must stay within 45 ps of the mean arrival. Transitions are at most 40 ps on clock
 nets and 70 ps on data nets.
@@ -601,8 +602,9 @@ x 1.5 = 12 mW in each partition and 13 x 2.5 + 4 x 0.6 = 34.9 mW at the top, or 
 ---------
 
 All flops except the synchronizers are scan flops, inserted after synthesis. Chains are
-stitched by location with fewer than 600 flops each, one clock domain a chain, and never end
-on a synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with their test
+stitched by location after the first placement and stitched again by clock leaf once the tree
+stands, so that neighbours in a chain share a leaf and need no hold cells. A chain holds
+fewer than 600 flops and one clock domain, and never ends on a synchronizer's first stage. Clock gates are ICG cells behind a wrapper, with their test
 enable on ``test_mode``. The chains per level are listed below.
 
 =====================  ======  ===============  ====================================
