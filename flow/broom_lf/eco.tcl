@@ -227,20 +227,23 @@ puts [format "Via round: %d cells to a faster flavour, %d of %d cells SLVT now (
 # A net still over the limit has a driver at the fastest flavour already and
 # a wire that detours round the macros' pin channels. Its loads move behind a
 # new buffer halfway along, and only that net and the new one are routed again.
-set slow_nets {}
-foreach pin [slow_pins] {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $slow_nets} continue
-    set driver NULL
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq "NULL" || [llength [$net getBTerms]] || [on_clock_net [$driver getInst]]} continue
-    lappend slow_nets $net
-}
+# A half that is still over the limit gets the same in the next round.
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_nets {}
+    foreach pin [slow_pins] {
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $slow_nets} continue
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL" || [llength [$net getBTerms]] || [on_clock_net [$driver getInst]]} continue
+        lappend slow_nets $net
+    }
+    if {![llength $slow_nets]} break
 
-if {[llength $slow_nets]} {
     global_route -start_incremental
     set buffer_master [[ord::get_db] findMaster $slow_net_buffer]
-    set count 0
+    set first $count
     foreach net $slow_nets {
         set loads {}
         set x 0
@@ -277,10 +280,10 @@ if {[llength $slow_nets]} {
     # Only the new buffers may move in legalization
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match slow_net_buffer* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[regexp {^slow_net_buffer([0-9]+)$} [$inst getName] -> index] && $index >= $first} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
@@ -289,7 +292,7 @@ if {[llength $slow_nets]} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $results/6_1_eco_drc.rpt -verbose 1
     read_via_parasitics
-    via_figures "buffers on slow nets ($count)"
+    via_figures "buffers on slow nets, round $round ([expr {$count - $first}])"
 }
 
 # ----------------------------------------------------------------------------
