@@ -148,7 +148,24 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 130,257 placed cells
+   * - 17 chains by leaf
+     - lf_engine
+     - sign-off
+     - +10.6 (flow +4.9)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 117,264 placed cells
+   * - 17 chains by leaf
+     - broom_lf
+     - sign-off
+     - +4.9 (flow +3.1)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 119,641 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` (run 12, the same layout as the partition's runs in
-runs 14 and 15) and ``broom_lf_routed.png`` (run 16).
+routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png`` (both run 17).
