@@ -221,4 +221,10 @@ cycles of reset                        reset pipeline passed a short pulse befor
                                        14). The flag now needs eight consecutive cycles of reset,
                                        which the interface requires of every reset. The netlist
                                        is unchanged.
+Partition port pixel_out_last removed  The top left each partition's last-beat output open, and
+                                       the collector ends a unit by the beat count of its header,
+                                       so the flag's register and pin served no function (a
+                                       finding of the project review after run 17). The port, its
+                                       register and its SDC entry are gone, and the partition has
+                                       980 south pins.
 =====================================  ===========================================================
