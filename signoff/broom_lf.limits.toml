@@ -1,7 +1,7 @@
 # broom_lf, the top: spine, line buffer and four lf_engine partitions
 kind = "block"
 kit = "asap7"
-cells = 34000                      # ceiling: twice the top's own estimate of 17,000
+cells = 26000                      # planned size from the first synthesis (estimate 17,000)
 
 [limits]
 ir_drop_pct = 1.0                  # the top's share of 2% per rail
@@ -64,3 +64,7 @@ fakeram_256x64 = 0.6
 [[goal]]
 figure = "bench_superblock_cycles" # mean interval between output units, worst-case traffic
 max = 850
+
+[[goal]]
+figure = "die_area_um2"            # partition row with 8 um channels over the spine, set at RTL freeze
+max = 432000

@@ -1,7 +1,7 @@
 # lf_engine, the filter-engine partition (four placed at the top)
 kind = "block"
 kit = "asap7"
-cells = 52000                      # ceiling: twice the estimate of 26,000
+cells = 60000                      # planned size from the first synthesis at 8 transpose columns (estimate 26,000)
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of 2% per rail
@@ -33,3 +33,7 @@ fakeram_256x128 = 1.5
 [[goal]]
 figure = "bench_engine_cycles"     # worst-case superblock, all 4x4 transforms
 max = 3400
+
+[[goal]]
+figure = "die_area_um2"            # outline at 56% utilization, set at RTL freeze
+max = 51700
