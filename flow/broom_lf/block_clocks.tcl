@@ -64,15 +64,34 @@ proc block_mean {corner} {
 }
 
 # Mean clock arrival at a partition's registers, which its abstract step
-# writes for each corner
+# writes for each corner at a range of transitions on its clock pin. The
+# slowest scene's transition at the pins is read, which is the slow corner
+# that the balance is set at.
 proc view_insertion {corner} {
+    global block_pins
     set path [format [lindex $::env(BLOCK_CLOCKS) 0] $corner]
     set file [open $path]
     set text [read $file]
     close $file
-    if {![regexp {mean (-?[0-9.]+)} $text -> mean]} {
-        error "block clocks: no register mean in $path"
+    set table [regexp -all -inline {slew (-?[0-9.]+) mean (-?[0-9.]+)} $text]
+    if {[llength $table] < 6} {
+        error "block clocks: no register mean table in $path"
     }
+    set slews [lmap pin [dict keys $block_pins] {get_property [get_pins [iterm_name $pin]] slew_max_rise}]
+    set slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+
+    set points [lmap {- at mean} $table {list $at $mean}]
+    set mean [lindex $points 0 1]
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+        lassign $low low_slew low_mean
+        lassign $high high_slew high_mean
+        if {$slew >= $low_slew} {
+            set share [expr {min(1.0, double($slew - $low_slew) / ($high_slew - $low_slew))}]
+            set mean [expr {$low_mean + $share * ($high_mean - $low_mean)}]
+        }
+    }
+    puts [format "Clock tree: partitions' registers %.1f ps behind their pins at %s, %.1f ps transition there" \
+        $mean $corner $slew]
     return $mean
 }
 
