@@ -260,28 +260,53 @@ equivalence-%: | $(BUILD)/%/3_place.odb
 # ----------------------------------------------------------------------------
 
 # Both levels from a clean build to GDS, the sign-off command at each level
-# (the partition first, since the top refers to its run), then the
-# project's own checks on the final layouts. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_CHECKS := \
-    "signoff run signoff/lf_engine.toml -j $(THREADS)" \
-    "signoff run signoff/broom_lf.toml -j $(THREADS)" \
-    "FLAT_TIMER='$(FLAT_TIMER)' checks/flat_timing.sh broom_lf" \
-    "python3 checks/slvt_share.py $(BUILD)/lf_engine/final.def" \
-    "python3 checks/slvt_share.py $(BUILD)/broom_lf/final.def" \
-    "python3 checks/trunk_share.py lf_engine $(BUILD)/lf_engine/final.def" \
-    "python3 checks/trunk_share.py broom_lf $(BUILD)/broom_lf/final.def" \
-    "python3 checks/floorplan_sizes.py lf_engine $(BUILD)/lf_engine/final.def" \
-    "python3 checks/floorplan_sizes.py broom_lf $(BUILD)/broom_lf/final.def --lef $(BUILD)/lf_engine/lf_engine.lef" \
-    "checks/scan_shift.sh lf_engine" \
-    "checks/scan_shift.sh broom_lf" \
-    "checks/reset_x.sh"
+# and the project's own checks on the final layouts. The partition's run
+# goes alongside the top's layout, and the top's run follows it, since the
+# top refers to it. Every step runs, each writes its verdict under
+# build/signoff_steps, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS        ?=
+SIGNOFF_JOBS_lf_engine := 7
+SIGNOFF_JOBS_broom_lf  := 12
+SIGNOFF_STEPS        := $(BUILD)/signoff_steps
 
-signoff: handoff
-	@failed=0; for check in $(SIGNOFF_CHECKS); do \
-	    echo "== $$check"; bash -c "$$check" || failed=$$((failed + 1)); \
-	done; echo "sign-off steps failed: $$failed"; [ $$failed -eq 0 ]
-.PHONY: signoff
+# $(call signoff_step,NAME,PREREQUISITES,COMMAND)
+define signoff_step
+$(SIGNOFF_STEPS)/$(1): FORCE | $(2)
+	@mkdir -p $$(@D); start=$$$$(date +%s); \
+	    if bash -c "$(3)" > $$@.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$(1) $$$$verdict $$$$(( $$$$(date +%s) - start )) s" > $$@; \
+	    echo "== $$$$(cat $$@): $(3)"; tail -3 $$@.log
+SIGNOFF_STEP_FILES += $(SIGNOFF_STEPS)/$(1)
+endef
+
+PARTITION_DONE := handoff-lf_engine
+TOP_DONE       := handoff-broom_lf $(SIGNOFF_STEPS)/signoff_lf_engine
+
+$(eval $(call signoff_step,signoff_lf_engine,$(PARTITION_DONE),signoff run signoff/lf_engine.toml -j $(SIGNOFF_JOBS_lf_engine) $(SIGNOFF_FLAGS)))
+$(eval $(call signoff_step,slvt_lf_engine,$(PARTITION_DONE),python3 checks/slvt_share.py $(BUILD)/lf_engine/final.def))
+$(eval $(call signoff_step,trunk_lf_engine,$(PARTITION_DONE),python3 checks/trunk_share.py lf_engine $(BUILD)/lf_engine/final.def))
+$(eval $(call signoff_step,sizes_lf_engine,$(PARTITION_DONE),python3 checks/floorplan_sizes.py lf_engine $(BUILD)/lf_engine/final.def))
+$(eval $(call signoff_step,scan_lf_engine,$(PARTITION_DONE),checks/scan_shift.sh lf_engine))
+$(eval $(call signoff_step,reset_x,,checks/reset_x.sh))
+$(eval $(call signoff_step,signoff_broom_lf,$(TOP_DONE),signoff run signoff/broom_lf.toml -j $(SIGNOFF_JOBS_broom_lf) $(SIGNOFF_FLAGS)))
+$(eval $(call signoff_step,flat_broom_lf,$(SIGNOFF_STEPS)/signoff_broom_lf,FLAT_TIMER='$(FLAT_TIMER)' checks/flat_timing.sh broom_lf))
+$(eval $(call signoff_step,slvt_broom_lf,handoff-broom_lf,python3 checks/slvt_share.py $(BUILD)/broom_lf/final.def))
+$(eval $(call signoff_step,trunk_broom_lf,handoff-broom_lf,python3 checks/trunk_share.py broom_lf $(BUILD)/broom_lf/final.def))
+$(eval $(call signoff_step,sizes_broom_lf,handoff-broom_lf,python3 checks/floorplan_sizes.py broom_lf $(BUILD)/broom_lf/final.def --lef $(BUILD)/lf_engine/lf_engine.lef))
+$(eval $(call signoff_step,scan_broom_lf,$(SIGNOFF_STEPS)/signoff_broom_lf,checks/scan_shift.sh broom_lf))
+
+signoff-steps: $(SIGNOFF_STEP_FILES)
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory -k -j 4 signoff-steps; \
+	    failed=$$(cat $(SIGNOFF_STEP_FILES) 2>/dev/null | grep -vc ' PASS '); \
+	    steps=$$(cat $(SIGNOFF_STEP_FILES) 2>/dev/null | wc -l); \
+	    cat $(SIGNOFF_STEP_FILES) 2>/dev/null; \
+	    echo "sign-off steps: $$steps of $(words $(SIGNOFF_STEP_FILES)) ran, $$failed failed"; \
+	    [ $$failed -eq 0 ] && [ $$steps -eq $(words $(SIGNOFF_STEP_FILES)) ]
+.PHONY: signoff signoff-steps
 
 # ----------------------------------------------------------------------------
 # Power feed points
