@@ -221,10 +221,13 @@ cycles of reset                        reset pipeline passed a short pulse befor
                                        14). The flag now needs eight consecutive cycles of reset,
                                        which the interface requires of every reset. The netlist
                                        is unchanged.
-Partition port pixel_out_last removed  The top left each partition's last-beat output open, and
-                                       the collector ends a unit by the beat count of its header,
-                                       so the flag's register and pin served no function (a
-                                       finding of the project review after run 17). The port, its
-                                       register and its SDC entry are gone, and the partition has
-                                       980 south pins.
+Collector ends a unit on the           Each partition drove its last-beat output, and the top left
+partitions' pixel_out_last             it open, as the collector ended a unit by its beat count
+                                       (a finding of the project review after run 17). The flag
+                                       now ends the unit, and the count still bounds the beats
+                                       that the collector grants. Removing the output instead
+                                       was tried first: the partition then synthesized to 2,010
+                                       more cells (61,224) with 28 ps more clock insertion, and
+                                       the top missed setup by 47 ps at global route, so the
+                                       partition's RTL was kept as it was.
 =====================================  ===========================================================

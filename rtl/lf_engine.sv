@@ -25,6 +25,7 @@ module lf_engine
 
   output logic [159:0] pixel_out_data,
   output logic         pixel_out_start,
+  output logic         pixel_out_last,
   output logic [3:0]   pixel_out_frame,
   output logic         pixel_out_valid,
   input  logic         pixel_out_ready,
@@ -807,6 +808,7 @@ module lf_engine
     .frame           (drain_header[30:27]),
     .pixel_data      (pixel_out_data),
     .pixel_start     (pixel_out_start),
+    .pixel_last      (pixel_out_last),
     .pixel_frame     (pixel_out_frame),
     .pixel_valid     (pixel_out_valid),
     .pixel_ready_q   (pixel_out_ready_q),
