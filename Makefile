@@ -195,11 +195,122 @@ lf_engine-abstract: $(ABSTRACT)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, parasitics and constraints of each level, and the
-# partition's LEF and Liberty
-$(foreach level,$(LEVELS),$(eval handoff-$(level): $(BUILD)/$(level)/final.gds $(if $(filter lf_engine,$(level)),$(ABSTRACT))))
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
-.PHONY: handoff $(foreach level,$(LEVELS),handoff-$(level))
+# Each level's views are written from its final database, beside the
+# build's own: the constraints of each sign-off mode, the netlist with
+# supply pins and the scan chains. The top also gets the LEF and timing
+# views that chip integration places and times, one corner a session.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_LOGS  := $(BUILD)/checks/handoff
+comma         := ,
+space         := $(subst ,, )
+
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1)_$(mode).sdc) \
+    $(BUILD)/$(1)/final_pg.v $(BUILD)/$(1)/scan_chains.txt
+TOP_VIEWS     := $(BUILD)/broom_lf/broom_lf.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/broom_lf/broom_lf_$(corner).lib)
+
+define handoff_level
+$(eval $(call stamp,$(1),handoff,flow/handoff.tcl $(call LAYOUT_SHARED,$(1)) $(BUILD)/$(1)/stamps/6_final,$(LAYOUT_VERSION) $(HANDOFF_MODES)))
+
+$(call handoff_views,$(1)) &: $(BUILD)/$(1)/stamps/handoff | $(BUILD)/$(1)/6_final.odb
+	@$(foreach mode,$(HANDOFF_MODES),$$(call run,$(1),handoff_$(mode),env $$(call level_env,$(1)) \
+	    START_DB=$(BUILD)/$(1)/6_final.odb MODE=$(mode) $(LAYOUT) flow/handoff.tcl) && ) true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(eval $(call stamp,broom_lf,views,flow/top_views.tcl $(call LAYOUT_SHARED,broom_lf) $(BUILD)/broom_lf/stamps/6_final,$(LAYOUT_VERSION) $(ABSTRACT_CORNERS)))
+
+$(TOP_VIEWS) &: $(BUILD)/broom_lf/stamps/views | $(BUILD)/broom_lf/6_final.odb $(ABSTRACT)
+	@$(foreach corner,$(ABSTRACT_CORNERS),$(call run,broom_lf,views_$(corner),env $(call level_env,broom_lf) \
+	    START_DB=$(BUILD)/broom_lf/6_final.odb CORNER=$(corner) $(LAYOUT) flow/top_views.tcl) && ) true
+
+handoff-lf_engine: $(BUILD)/lf_engine/final.gds $(ABSTRACT) $(call handoff_views,lf_engine)
+handoff-broom_lf:  $(BUILD)/broom_lf/final.gds $(TOP_VIEWS) $(call handoff_views,broom_lf)
+.PHONY: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Hand-off name and the build file it is copied from
+handoff_files = $(1).gds:final.gds $(1).v:final.v $(1)_pg.v:final_pg.v $(1).spef:$(1).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc:$(1)_$(mode).sdc) $(1).lef:$(1).lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(1)_$(corner).lib:$(1)_$(corner).lib) \
+    $(if $(filter lf_engine,$(1)),$(foreach corner,$(ABSTRACT_CORNERS),$(1)_$(corner).clock:$(1)_$(corner).clock)) \
+    $(1)_scan_chains.txt:scan_chains.txt $(1)_trunk_report.txt:trunk_report.txt
+
+# The manifest tells whether each stamp of a level still holds the hash of
+# this commit's files, that is, whether the layouts were built from them.
+# $(call stamp_holds,FILES,WORDS,STAMP)
+stamp_holds = $(shell { sha256sum $(1); echo '$(2)'; } 2>/dev/null | sha256sum | cmp -s - $(3) && echo yes)
+
+# $(call stale_stamps,LEVEL)
+stale_stamps = $(strip \
+    $(if $(call stamp_holds,$(RTL_$(1)) $(SDC_$(1)) $(SDC_SHARED) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(BLACKBOXES_$(1)),$(BUILD)/$(1)/stamps/1_synth),,1_synth) \
+    $(if $(BLOCK_LEFS_$(1)),$(if $(call stamp_holds,flow/abstract.tcl $(call LAYOUT_SHARED,lf_engine) $(BUILD)/lf_engine/stamps/6_final,$(LAYOUT_VERSION) $(ABSTRACT_CORNERS),$(BUILD)/lf_engine/stamps/abstract),,lf_engine/abstract)) \
+    $(foreach stage,$(STAGES),$(call stale_stage,$(1),$(subst :, ,$(stage)))) \
+    $(if $(call stamp_holds,flow/gds_merge.py $(BUILD)/$(1)/stamps/6_final,$(KLAYOUT_VERSION),$(BUILD)/$(1)/stamps/gds),,gds))
+stale_stage = $(if $(call stamp_holds,$(call stage_files,$(1),$(2)),$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS),$(BUILD)/$(1)/stamps/$(word 1,$(2))),,$(word 1,$(2)))
+stage_files = flow/$(word 2,$(2)).tcl $(SOURCED_$(word 2,$(2))) $(call LAYOUT_SHARED,$(1)) \
+    $(if $(word 3,$(2)),$(BUILD)/$(1)/stamps/$(word 3,$(2)),$(BUILD)/$(1)/stamps/1_synth $(if $(BLOCK_LEFS_$(1)),$(BUILD)/lf_engine/stamps/abstract))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level) $(BUILD)/$(level)/trunk_report.txt)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@$(foreach level,$(LEVELS),$(foreach pair,$(call handoff_files,$(level)), \
+	    cp $(BUILD)/$(level)/$(lastword $(subst :, ,$(pair))) $(HANDOFF)/$(firstword $(subst :, ,$(pair))) && )) true
+	@python3 checks/handoff_manifest.py $(HANDOFF) $(foreach level,$(LEVELS),$(level)=$(subst $(space),$(comma),$(or $(call stale_stamps,$(level)),none)))
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+# Every view of HANDOFF is read in a fresh session: each block's LEF and
+# Liberty as two placed and timed copies, each netlist with its SPEF and
+# the SDC of each mode, and each GDS. The sessions all run, and the record
+# then judges their logs and the text views.
+HANDOFF_BLOCKS_broom_lf := lf_engine
+
+# $(call readback,LOG,COMMAND)
+readback = mkdir -p $(HANDOFF_LOGS) && { $(2); echo "Exit $$?"; } > $(HANDOFF_LOGS)/$(1).log 2>&1; \
+    tail -2 $(HANDOFF_LOGS)/$(1).log | head -1
+
+handoff-check:
+	@rm -rf $(HANDOFF_LOGS)
+	@$(foreach level,$(LEVELS),$(call readback,pair_$(level),env FLOW_HOME=$(FLOW_HOME) \
+	    VIEW_DIR=$(HANDOFF) DESIGN=$(level) CHECK_DIR=$(HANDOFF_LOGS) $(LAYOUT) flow/pair_check.tcl) && ) true
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call readback,view_$(level)_$(mode),env FLOW_HOME=$(FLOW_HOME) \
+	    VIEW_DIR=$(HANDOFF) DESIGN=$(level) MODE=$(mode) MACROS='$(MACROS_$(level))' BLOCKS='$(HANDOFF_BLOCKS_$(level))' \
+	    $(LAYOUT) flow/view_check.tcl) && )) true
+	@$(foreach level,$(LEVELS),$(call readback,gds_$(level),$(KLAYOUT) -zz -r checks/gds_check.py \
+	    -rd gds=$(HANDOFF)/$(level).gds -rd top=$(level) -rd child='$(HANDOFF_BLOCKS_$(level))') && ) true
+	@python3 checks/handoff_readback.py $(HANDOFF) $(HANDOFF_LOGS)
+.PHONY: handoff-check
+
+# ----------------------------------------------------------------------------
+# Clock trunk report
+# ----------------------------------------------------------------------------
+
+# Trunk wire by clock and layer from the final database, and insertion
+# delay and skew at the registers and the partitions' clock pins, each
+# corner in a session of its own with the level's parasitics.
+TRUNK_CORNERS := SS FF
+
+define trunk_report
+$(eval $(call stamp,$(1),trunk,flow/trunk_report.tcl checks/trunk_report.py checks/trunk_share.py \
+    $(call LAYOUT_SHARED,$(1)) $(BUILD)/$(1)/stamps/6_final,$(LAYOUT_VERSION) $(TRUNK_CORNERS)))
+
+$(BUILD)/$(1)/trunk_report.txt: $(BUILD)/$(1)/stamps/trunk | $(BUILD)/$(1)/6_final.odb
+	@$(foreach corner,$(TRUNK_CORNERS),$$(call run,$(1),trunk_$(corner),env $$(call level_env,$(1)) \
+	    START_DB=$(BUILD)/$(1)/6_final.odb CORNER=$(corner) $(LAYOUT) flow/trunk_report.tcl) && ) true
+	@python3 checks/trunk_share.py $(1) $(BUILD)/$(1)/final.def > $(BUILD)/$(1)/logs/trunk_def.log; true
+	@python3 checks/trunk_report.py $(1) $(BUILD)/$(1)/logs/trunk_def.log \
+	    $(foreach corner,$(TRUNK_CORNERS),$(BUILD)/$(1)/logs/trunk_$(corner).log) > $$@.new; \
+	    status=$$$$?; tail -1 $$@.new; \
+	    if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv $$@.new $$@.failed; exit 1; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call trunk_report,$(level))))
+
+trunk-report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/trunk_report.txt)
+.PHONY: trunk-report
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -295,6 +406,7 @@ $(eval $(call signoff_step,slvt_broom_lf,handoff-broom_lf,python3 checks/slvt_sh
 $(eval $(call signoff_step,trunk_broom_lf,handoff-broom_lf,python3 checks/trunk_share.py broom_lf $(BUILD)/broom_lf/final.def))
 $(eval $(call signoff_step,sizes_broom_lf,handoff-broom_lf,python3 checks/floorplan_sizes.py broom_lf $(BUILD)/broom_lf/final.def --lef $(BUILD)/lf_engine/lf_engine.lef))
 $(eval $(call signoff_step,scan_broom_lf,$(SIGNOFF_STEPS)/signoff_broom_lf,checks/scan_shift.sh broom_lf))
+$(eval $(call signoff_step,handoff,handoff-lf_engine handoff-broom_lf,$(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory handoff-check))
 
 signoff-steps: $(SIGNOFF_STEP_FILES)
 

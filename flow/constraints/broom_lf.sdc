@@ -46,7 +46,11 @@ if {$timing_mode eq "func"} {
 # Drivers, loads and limits
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, because the view would count
+# the clock port's driver into every arc.
+if {![info exists ::env(BOUNDARY_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_max_transition 70 [current_design]
