@@ -10,7 +10,7 @@ superblocks of 64 x 64 luma pixels (10-bit samples, 4:2:0) on one port and the m
 their 4x4 blocks on another, filters the edges that AV1 filters, and returns the pixels in
 input order. The block is closed on ASAP7 at 1.1 GHz under the long-life grade: SS, 0.63 V, 100
 C, 5% OCV and a 4% late aging derate on all cells and macros. It has 49 SRAM macros, and the
-plan estimates about 121,000 placed cells.
+requirements estimate about 121,000 placed cells (section 11 gives the counts of the layout).
 
 The design has two levels. The top, ``broom_lf``, is the spine. It holds the mode-info path,
 the edge-mask generator, the level unit, the dispatcher and collector, the line buffer with its
@@ -322,10 +322,11 @@ parameters. One buffer holds 4 x 256 x 128 = 131,072 bits, against 61,440 bits o
 of strip, 6,480 of line-buffer rows and 6,144 of edge parameters (81,744 bits).
 
 The vertical pass works in strips of ``TRANSPOSE_COLUMNS`` columns (8, and the RTL also builds
-with 16). Its results go into the transpose buffer in flops, 64 rows by 8 columns of 10 bits
-(5,120 flops), and the horizontal pass reads them out by columns and writes them back to the
-banks. A strip enters the transpose buffer only after all vertical edges that can change it has
-been filtered. The filter datapath takes one operand of 14 pixels a cycle (p6 to q6).
+with 16). Its results go into the transpose buffer in flops, 71 rows by 8 columns of 10 bits
+(5,680 flops), which hold the 7 luma rows above the superblock and its own 64. The horizontal
+pass reads them out by columns and writes them back to the banks. A strip enters the transpose
+buffer only after all vertical edges that can change it has been filtered. The filter datapath
+takes one operand of 14 pixels a cycle (p6 to q6).
 
 6.2 Processing order
 --------------------
@@ -454,31 +455,55 @@ models in which a write replaces the word.
 9 Floorplan
 ===========
 
-The sizes of this section are plan figures. The first synthesis sets the final partition
-outline, and the floorplan scripts size it from the synthesized area at 56% utilization.
+The partition's outline was derived from the synthesized cell area at RTL freeze and is held
+since, and the top's outline follows the partition's. The figures of this section are those of
+run 17, read from its floorplan stage and its routed DEF.
 
 9.1 Partition
 -------------
 
-The partition outline follows from its area. About 26,000 cells take about 5,200 um2 once
-routed, and the eight 256 x 128 macros take 8 x 16.72 x 84.0 = 11,236 um2. At 56% utilization
-the core needs (5,200 + 11,236) / 0.56 = 29,350 um2, which at 1.5 wide to 1 high is 209.8 x
-139.9 um, so the partition is about 210 x 140 um.
+The core is sized for 56% utilization after routing. The floorplan stage counts the
+synthesized cell area with every flop as its scan twin, which the scan swap puts in later, and
+multiplies it by 1.43, the growth from synthesized to routed cell area measured in run 04. Run
+17's netlist gave 11,749 um2 of cells, or 16,801 um2 grown. With about 9,520 taps (278 um2) and
+the 11,236 um2 of the eight macros (8 x 16.72 x 84.0), the core needs (16,801 + 278 + 11,236) /
+0.56 = 50,562 um2. At 1.5 wide to 1 high, rounded up to the site and row grid, that is 275.4 x
+183.6 um. A margin of 1.08 um (4 rows) on each side gives a die of 277.56 x 185.76 um, or
+51,559.5 um2 against the goal of at most 51,700 um2. The routed partition of run 17 reached
+56.0% utilization.
 
-About 7,900 of the partition's flops are fixed by the design: the transpose buffer (5,120), the
-port registers (1,234, one for each port bit except the clock, scan and test pins) and the
-macro registers (about 1,580). At 0.3645 um2 for a scan flop they take about 2,890 um2, more
-than half the cell area, so the outline is set from the first synthesis and not from an
-estimate.
+The floorplan stage still derives the core from each new netlist and reports it, but it
+places the core held in the settings (``frozen_core``). A later synthesis moves the cell area by
+a fraction of a percent, and an outline that followed it would move the top's floorplan and
+every pin with it. A netlist with 2,010 more cells (61,224, from an RTL trial) derived a core of
+276.48 x 184.41 um, or a die of 51,986 um2, over the goal.
 
-The eight macros stand in a row along the north edge, 84 um high, in four pairs whose pins face
-a shared channel (buffer 0 mirrored, MY, beside buffer 1, R0). Each pair is bank k of both
-buffers, so one datapath slice serves both. The core is about 207.8 um wide, and the row takes
-8 x 16.72 = 133.8 um of macros, two 4 um edge gaps and three 4 um gaps between pairs, which
-leaves four pin channels of (207.8 - 133.8 - 8 - 12) / 4 = 13.5 um. The logic band along the
-south edge holds the filters, the transpose buffer and the port registers under the spine pins.
-It is about 53 um high, what the 137.8 um core leaves under the 84 um macros, their 1 um halo
-and the row rounding. The clock pin is at the middle of the south edge.
+The partition's floorplan figures are listed below.
+
+==================  ============================  ===============================================
+Figure              Run 17                        Set by
+==================  ============================  ===============================================
+Die                 277.56 x 185.76 um            core and a 1.08 um margin
+Core                275.4 x 183.6 um              grown cell area, taps and macros at 56%, 1.5:1
+Macro row           84.0 um high, y = 100.46 um   macro height, top one M4 track under the core
+Logic band          99.4 um (368 rows)            core height less the macro row
+Pin channels        4 x 30.41 um                  core width less the macros and gaps
+Edge and back gaps  4 um                          settings
+Macro halo          1 um                          settings
+==================  ============================  ===============================================
+
+The eight macros stand in a row along the north edge in four pairs whose pins face a shared
+channel (buffer 0 mirrored, MY, beside buffer 1, R0). Each pair is bank k of both buffers, so
+one datapath slice serves both. The row takes 8 x 16.72 = 133.76 um of macros, two 4 um edge
+gaps and three 4 um gaps between the backs of pairs, which leaves four pin channels of (275.4 -
+133.76 - 8 - 12) / 4 = 30.41 um. The pairs start every 67.85 um, at x = 5.08, 72.93, 140.78 and
+208.63 um. The wrapper registers stand in the pin channels, where the 534 pins of a pair come
+out on M4. Global placement may fill only 60% of a pin channel, to leave room for those wires.
+
+The logic band below the macros holds the filters, the transpose buffer, the queues and the
+port registers under the spine pins. Its height is what the core leaves under the macro row.
+The macros' top row boundary lies at least one M4 track under the core edge, because the
+placer moves a macro onto the M4 tracks of its pins.
 
 The pins per edge follow from the port widths, as counted below.
 
@@ -497,33 +522,88 @@ strip_west_in, strip_west_out (2 x (80 + valid, ready))    west    164
 strip_east_out, strip_east_in (2 x (80 + valid, ready))    east    164
 =========================================================  ======  =====
 
-The 981 south pins share about 198 um between the 5 um corner keep-outs, one every 0.202 um,
-alternating between M5 and M3, so each layer has a pin every 0.404 um. The 164 strip pins of
-each side stand 0.24 um apart on M4, a span of 163 x 0.24 = 39.1 um centred in the logic band.
-Each west pin is at the same height as its east partner, so the link between two neighbours
-crosses the channel straight.
+The pins of each edge are placed as listed below.
+
+=====  =====  ========  ========  ========================
+Edge   Pins   Layers    Pitch     Span (run 17)
+=====  =====  ========  ========  ========================
+south  981    M5, M3    0.271 um  6.08 to 271.48 um
+west   164    M4        0.24 um   30.7 to 69.8 um
+east   164    M4        0.24 um   30.7 to 69.8 um
+=====  =====  ========  ========  ========================
+
+The south pins share the 265.4 um between the 5 um corner keep-outs and take M5 and M3 in turn,
+so each layer has a pin every 0.542 um. From west to east they carry pixel_in, edge_in,
+line_request and line_data, the reset and scan controls, then line_write and pixel_out, under
+the spine units that serve them. Each chain's scan pins stand over its stripe, and core_clk is
+at the middle of the edge. The tracks move the pins to between 0.23 and 0.31 um apart.
+
+The strip pins stand five M4 tracks apart, a span of 163 x 0.24 = 39.12 um centred in the
+logic band. Each west pin is at the same height as its east partner, so the link between two
+neighbours crosses the channel straight.
 
 9.2 Top
 -------
 
-The top is about 890 x 295 um (3:1). The four partitions stand in a row along the north edge
-with channels of at most 10 um between them and beside the outer two, so the width is 4 x 210 +
-5 x 10 = 890 um. The spine below them is 295 - 140 = 155 um high. It holds the line-buffer
-macros along the south edge (84 um high) and a logic band of about 70 um between the macro row
-and the partitions.
+The top's outline is set by the partition row, the line-buffer row and the logic band between
+them, not by its cells. The width holds four partitions and five channels of 8 um, one between
+each two partitions and one beside each outer partition, which gives 4 x 277.56 + 5 x 8 =
+1,150.24 um, or 1,150.254 um on the site grid. The height stacks the line buffer (84 um), its 1
+um halo, the logic band (100 um), the partitions' 1 um halo, the partition (185.76 um) and one
+M4 track. That is 371.81 um, which the row grid makes 372.06 um. With the 1.08 um margins the
+die is 1,152.41 x 374.22 um (3.1:1), or 431,256 um2 against the goal of at most 432,000 um2.
 
-The thirteen line-buffer macros are 13 x 33.25 = 432 um wide, more than the two middle
-partitions and their channel (2 x 210 + 10 = 430 um). They stand in facing pairs centred on the
-die, about 500 um with their pin channels. The mode-info and context macros (2 x 8.36 and 2 x
-16.72 um wide, 42 um high) stand at the west end beside the edge-mask generator. The logic band
-holds the dispatcher (west), the line-buffer arbiter and crossbar (centre), the collector
-(east), the register stage under each partition and the closing link.
+The logic band sets the height. The first top layout had a band of 38 um in a die of 1,048 x
+295 um, because the partitions had come out 169 um tall, and its global route did not converge
+(run 05). The band carries the 13:1 bank select, the crossbar to the four partitions, the line
+buffer's write data, the dispatcher and collector buses and the closing link, about 2,700
+horizontal wires on M2, M4 and M6 across the middle of the die. The 38 um band offered about
+1,600 tracks there after the 25% routing adjustment, and 70% of the overflow lay over and under
+the line-buffer macros (runs 05 and 07). At that track density the wires need about 64 um. The
+band was set to 100 um, which together with the wider line-buffer pin channels and the capped
+clock gap brought global routing to convergence with no edge short of tracks (run 07). In run 17
+the line-buffer macros end at y = 85.10 um and the partitions begin at 187.15 um, 102.05 um
+apart, or 100.05 um between the halos.
 
-The top's outline is set by the partition row and the macro row, not by its cells. The die has
-262,550 um2, of which the partitions take 4 x 29,400 = 117,600 um2 and the top's macros 36,309
-+ 702 + 1,404 = 38,415 um2. The top's cells, 17,000 to 26,000 at about 0.2 um2 each once
-routed, fill under 5% of the 106,500 um2 left, which leaves room for the spine's buses and
-repeaters.
+The top's floorplan figures are listed below.
+
+====================  ===============================  ============================================
+Figure                Run 17                           Set by
+====================  ===============================  ============================================
+Die                   1,152.41 x 374.22 um             core and a 1.08 um margin
+Core width            1,150.25 um                      four partitions and five 8 um channels
+Core height           372.06 um                        line buffer, logic band, partition, halos
+Logic band            100.05 um between the halos      overflow of the 38 um band (runs 05 and 07)
+Partition channels    7.99 to 8.05 um                  8 um setting, under the 10 um of section 9.3
+Line-buffer channels  20 um                            1,040 pins, 500 registers a pair (run 07)
+Clock gap             10 um, centred at x = 576.21 um  control pins and first clock buffers
+Back gaps             2 um                             settings
+West macro channels   8 um                             settings
+====================  ===============================  ============================================
+
+The four partitions stand along the north edge, all R0, at x = 9.07, 294.62, 580.18 and 865.73
+um and y = 187.15 um, so each east strip pin meets its neighbour's west pin at the same height.
+The floorplan check of run 17 measured the channels between them and beside the outer two at
+7.99 to 8.05 um.
+
+The thirteen line-buffer macros stand along the south edge from x = 307.69 to 897.94 um (590.25
+um), wider than the two middle partitions (294.62 to 857.74 um). They form six facing pairs
+with 20 um pin channels and 2 um between the backs of neighbouring pairs, with a 10 um clock gap
+at the middle of the die between the third and the fourth pair. Bank 12 stands alone at the east
+end, with a channel of its own on its west side. The gap holds the spine's control pins and the
+first clock buffers. Global placement may fill only 10% of the gap, because the placer had put
+the select's last stage there, where 240 wires from every pin channel met (run 07), and only
+30% of each line-buffer pin channel, so that the select gates and their buffers move up into
+the band. The mode-info macros (2 x 8.36 um wide, 42 um high) and the context macros (2 x 16.72
+um wide) stand at the west end from x = 5.08 to 73.24 um as two facing pairs with 8 um
+channels, beside the edge-mask generator. The logic band holds the dispatcher (west), the
+line-buffer arbiter and crossbar (centre), the collector (east), the register stage under each
+partition and the closing link.
+
+The partitions take 4 x 51,559.5 = 206,238 um2 of the 427,964 um2 core, and the top's macros
+13 x 33.25 x 84 + 2 x 8.36 x 42 + 2 x 16.72 x 42 = 38,416 um2. The top's 16,226 um2 of routed
+cells fill 8.9% of the 183,310 um2 left, which leaves room for the band's buses and repeaters
+(sign-off, run 17).
 
 The top's pins per edge are listed below.
 
@@ -537,8 +617,32 @@ clocks, resets, scan_enable, test_mode                      south   6
 scan_in, scan_out (172 each)                                south   344
 ==========================================================  ======  =====
 
-The west pins stand within the spine. Pixels enter on the west and leave on the east, as the
-data flows through the dispatcher, the engines and the collector.
+The pins of each edge are placed as listed below.
+
+=====  =====  =====  ================  ==========================
+Edge   Pins   Layer  Pitch             Span (run 17)
+=====  =====  =====  ================  ==========================
+west   253    M4     0.288 um          99.80 to 172.38 um
+east   167    M4     0.288 um          112.19 to 160.00 um
+south  350    M5     0.576 to 3.77 um  78.25 to 1,146.35 um
+=====  =====  =====  ================  ==========================
+
+The side pins stand six M4 tracks apart, centred in the logic band. Pixels enter on the west and
+leave on the east, as the data flows through the dispatcher, the engines and the collector. The
+south pins form four groups and keep 5 um clear of the macro rows except where chains pass over
+the line buffer:
+
+* 105 pins west of the line buffer, from 78.25 to 302.70 um, about 2.16 um apart: entropy_clk,
+  the four entropy chains, the chains of ``u_engine0`` and the first 12 of the top's core
+  chains.
+* The chains of ``u_engine1`` and ``u_engine2`` (72 pins each) straight below their partitions
+  and over the line-buffer macros, about 3.58 and 3.77 um apart. Their wires cross the macros on
+  M5, which the macros leave free, because a detour to either side cost the scan-in paths about
+  300 ps (run 07).
+* core_clk, core_rst_n, entropy_rst_n, scan_enable and test_mode 0.576 um apart in the clock
+  gap, because each of them reaches the whole die.
+* 96 pins east of the line buffer, from 902.94 to 1,146.35 um, about 2.56 um apart: the other 12
+  core chains and the chains of ``u_engine3``.
 
 9.3 Port budgets
 ----------------
@@ -566,7 +670,7 @@ clusters. The top's trunk runs from its south pin on M7 and then east and west o
 logic band, to the four partition clock pins and the spine's clusters, balanced to the
 mean clock arrival at the partitions' registers, which the partition's hand-off gives with its
 timing views. At least 95% of trunk wire length must lie
-on the trunk layers. Skew stays within 100 ps, and the port registers at both ends of the 890
+on the trunk layers. Skew stays within 100 ps, and the port registers at both ends of the 1,150
 um spine must stay within 45 ps of the mean arrival. Transitions are at most 40 ps on clock
 nets and 70 ps on data nets.
 
@@ -610,7 +714,7 @@ enable on ``test_mode``. The chains per level are listed below.
 =====================  ======  ===============  ====================================
 Chains                 Count   Top port bits    Capacity at 600 flops
 =====================  ======  ===============  ====================================
-each lf_engine         36      36k .. 36k + 35  21,600 (about 7,900 fixed flops)
+each lf_engine         36      36k .. 36k + 35  21,600 (20,755 flops, run 17)
 top, core_clk          24      144 .. 167       14,400
 top, entropy_clk       4       168 .. 171       2,400 (about 1,100 flops)
 =====================  ======  ===============  ====================================
@@ -622,11 +726,117 @@ and its write pointer.
 11 Cells and timing corner
 ==========================
 
-The cell figures are estimates and plan figures. Four partitions of 26,000 and a top of 17,000
-give 4 x 26,000 + 17,000 = 121,000 placed cells. With hold and repeater buffers the Broom-LF
-Design Review projects about 28,000 per partition and 23,000 to 26,000 at the top, 135,000 to
-138,000 in all, still within the ceilings of twice the estimates. The first synthesis corrects
-the estimates at each level.
+The requirements estimated 26,000 cells for each partition and 17,000 for the top, or 4 x
+26,000 + 17,000 = 121,000 placed cells for the block. Those counts are estimates. The planned
+sizes come from the first synthesis at ``TRANSPOSE_COLUMNS`` = 8, the smallest width that meets
+3,400 cycles a superblock (section 6.4). Run 01 gave 59,949 partition cells after its rework,
+which were rounded up to a planned size of 60,000 cells. The top's planned size is 26,000 cells.
+Sign-off's size check passes while the synthesized cells of a level are at most 1.5 times its
+planned size, which is 90,000 cells for the partition and 39,000 for the top. No size is planned
+for placed cells.
+
+11.1 Cell counts
+----------------
+
+The estimates, the planned sizes and the counts of run 17 are compared below. Placed cells
+leave out fillers, decaps, taps, macros and the partitions.
+
+=========================  ========  =======  =======
+Cells                      Estimate  Planned  Run 17
+=========================  ========  =======  =======
+lf_engine, synthesized     26,000    60,000   59,214
+broom_lf, synthesized      17,000    26,000   25,735
+lf_engine, placed          26,000    none     117,264
+broom_lf, placed           17,000    none     119,641
+Block, placed              121,000   none     588,697
+=========================  ========  =======  =======
+
+The block's count is 4 x 117,264 + 119,641 = 588,697. Placed cells are 1.98 times the
+synthesized cells in the partition and 4.65 times at the top.
+
+11.2 Synthesized cells
+----------------------
+
+Run 17's partition netlist holds 59,214 cells besides its eight macros. By kind they are 20,755
+flops, 482 clock gates, 17,597 AND-OR and OR-AND gates, 11,296 inverters, 4,970 simple gates,
+3,536 adder cells (full adders, majority and XOR gates), 576 buffers and 2 tie cells. Flops are
+counted by the unit in their names, from the register list of synthesis, and each clock gate
+goes with the flops that it clocks. The netlist is flat, so each logic cell is given to the unit
+whose flops, clock-gate enables or macro inputs it reaches through logic alone, and a cell that
+reaches more than one unit is counted as shared. The cells of each unit are listed below.
+
+==================================  ======  ===========  ======  ======
+Unit                                Flops   Clock gates  Logic   Cells
+==================================  ======  ===========  ======  ======
+Transpose buffer                    6,390   72           3,126   9,588
+Queues (12 FIFOs)                   4,429   35           5,040   9,504
+Horizontal filter datapath          1,056   0            8,098   9,154
+Bank wrappers and bank select       2,209   80           5,966   8,255
+Vertical filter datapath            1,152   0            4,979   6,131
+Horizontal pass, other              1,675   112          2,164   3,951
+Vertical pass, other                1,026   51           2,101   3,178
+Loader, line and strip units        1,549   102          1,333   2,984
+Output unit                         560     25           898     1,483
+Input port registers                634     0            10      644
+Control                             75      5            210     290
+Output ports                        0       0            73      73
+Shared by several units             0       0            3,979   3,979
+Total                               20,755  482          37,977  59,214
+==================================  ======  ===========  ======  ======
+
+The transpose buffer is 71 rows of 8 columns of 10 bits (5,680 flops) with one clock gate a
+row, and a 710-bit column register that the horizontal pass reads. The two 14-tap filter
+datapaths take 2,208 flops and 13,077 logic cells between them, 15,285 cells in all. The
+largest of the twelve queues are the vertical pass's writebacks (1,090 flops) and the two output
+streams (484 flops each). The bank wrappers hold the macros' pin-channel registers (1,024
+write-data and 1,024 read-data flops) and the select among the bank requesters.
+
+The top's 25,735 synthesized cells of run 17 are 13,996 flops, 770 clock gates, 6,121 AND-OR
+and OR-AND gates, 2,543 inverters, 2,139 simple gates, 136 adder cells, 28 buffers and 2 tie
+cells, besides its 17 macros and the four partitions.
+
+11.3 Placed cells
+-----------------
+
+The layout adds cells at every stage after synthesis and names each inserted cell by the step
+that made it. The placed cells of run 17 are split below by instance name in the final DEF of
+each level. Cell type alone can't separate them, because timing repair also uses HB1 and HB2
+delay cells as small buffers.
+
+================================  ========================================  =========  ========
+Cells                             Instance names                            lf_engine  broom_lf
+================================  ========================================  =========  ========
+Synthesized logic and flops       names of the synthesized netlist          57,642     25,183
+Logic rebuilt by timing repair    ``remap``                                 2,161      862
+Timing-repair buffers, inverters  ``rebuffer``, ``load_slew``,              46,234     85,148
+                                  ``max_length``, ``wire``,
+                                  ``port_buffer``, ``slow_net_buffer``
+Hold cells                        ``hold``                                  7,343      6,068
+Clock tree                        ``clkbuf`` and the flow's clock cells     3,884      2,380
+Total                                                                       117,264    119,641
+================================  ========================================  =========  ========
+
+Of the partition's 59,214 synthesized cells 57,642 keep their names. Timing repair took out
+1,602 of them, 153 buffers among them, and put in 2,161 cells of rebuilt logic. The layout also
+added 30 copies of the tie cells near their loads. At the top the repair took out 769
+synthesized cells and put in 862, and the layout added 217 tie copies.
+
+The partition's repair cells are 24,661 ``rebuffer`` and 21,568 ``load_slew`` cells and 5
+others, of which 25,065 are buffers, 12,576 HB1 and HB2 cells and 8,593 inverters. The partition
+is placed without buffering in global placement, so they come from the repair stages after it
+(run 17 counted 80,930 cells after placement and 113,057 after the clock tree). The top's are
+62,615 ``rebuffer``, 20,726 ``load_slew``, 1,623 ``max_length`` and 184 other cells, of which
+76,044 are buffers and 9,104 HB1 and HB2 cells. The top keeps the buffers of global placement,
+which its long buses between the line buffer and the partitions need (run 17). The hold cells
+are HB1 to HB4 delay cells except 32 buffers in the partition and 19 at the top.
+
+The partition's clock tree is 3,870 tree buffers, 8 macro clock buffers and 6 repeaters on the
+macros' gate taps. The top's is 2,162 tree buffers, 28 repeaters and buffers on the partitions'
+clock trunk, 17 macro clock buffers, 8 gate-tap repeaters, 6 balance cells, 52 trim cells, the
+clock port buffer and 106 delay cells ahead of the collector inputs.
+
+11.4 Timing corner
+------------------
 
 The timing corner is SS at 0.63 V and 100 C with cell derates of 0.95 early and 1.09 late (5%
 OCV and 4% aging), 5% on nets, and 10% more on typical-only macros. Setup uncertainty is 27 ps
@@ -650,5 +860,6 @@ and insertion delay across the hierarchy, flat timing, trunk layers, the SLVT sh
 shift simulation through each chain and a four-state check that no control output is unknown
 after reset.
 
-No bench, synthesis or layout result is quoted in this document. Each figure here is a plan
-figure until the run that measures it is recorded in the project's run table.
+Sections 9 and 11 quote the synthesized netlists and layouts of run 17, and every measured
+figure names its run. Other figures of this document are plan figures until the run that
+measures them is recorded in the project's run table.

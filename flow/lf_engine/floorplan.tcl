@@ -50,10 +50,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {round($core_h / $row_h)}]
     set tap_count [expr {$rows * (int(ceil($core_w / $tap_distance)) + 2)}]
 }
+puts [format "Outline: cells %.0f um2, macros %.0f um2, about %d taps, core %.3f x %.3f um at %.0f%%" \
+    $cell_area $macro_area $tap_count $core_w $core_h [expr {100 * $utilization}]]
+
+# The core set at RTL freeze is held, because a later synthesis moves the
+# cell area by a fraction of a percent, and the outline would move the top's
+# floorplan and every pin with it.
+if {[info exists frozen_core]} {
+    set derived [expr {$core_w * $core_h}]
+    lassign $frozen_core core_w core_h
+    puts [format "Outline: core held at %.3f x %.3f um, %.1f%% of the area derived above" \
+        $core_w $core_h [expr {100 * $core_w * $core_h / $derived}]]
+}
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h $core_w $core_h]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, about %d taps" $cell_area $macro_area $tap_count]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_w $die_h] \

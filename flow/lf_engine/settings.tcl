@@ -10,6 +10,7 @@
 set utilization       0.56      ;# cells, taps and macros over the routed core
 set cell_growth       1.43      ;# routed over synthesized cell area, routed run of 01:24
 set aspect_ratio      1.5       ;# core width over height
+set frozen_core       {275.400 183.600} ;# core at RTL freeze, 59,222 synthesized cells at 56%
 set core_margin       1.08      ;# die edge to core, 20 sites or 4 rows
 set macro_master      fakeram_256x128
 set macro_halo        1.0       ;# keep-out around every macro
