@@ -221,13 +221,29 @@ cycles of reset                        reset pipeline passed a short pulse befor
                                        14). The flag now needs eight consecutive cycles of reset,
                                        which the interface requires of every reset. The netlist
                                        is unchanged.
-Collector ends a unit on the           Each partition drove its last-beat output, and the top left
-partitions' pixel_out_last             it open, as the collector ended a unit by its beat count
-                                       (a finding of the project review after run 17). The flag
-                                       now ends the unit, and the count still bounds the beats
-                                       that the collector grants. Removing the output instead
-                                       was tried first: the partition then synthesized to 2,010
-                                       more cells (61,224) with 28 ps more clock insertion, and
-                                       the top missed setup by 47 ps at global route, so the
-                                       partition's RTL was kept as it was.
 =====================================  ===========================================================
+
+The project review after run 17 found that each partition drives ``pixel_out_last`` while the
+top leaves it open, so its register and pin serve no function. Both fixes were laid out from a
+clean build and neither is in the RTL, which stays that of run 17. The trials are listed below.
+
+=================================  ===============================================================
+Trial                              Result
+=================================  ===============================================================
+Port and register removed from     The partition synthesized to 61,224 cells in place of 59,222,
+the partition                      and the outline derived from them (51,986 um2) exceeded the
+                                   area goal. With the core held at its size, the partition's
+                                   clock tree came out 28 ps longer, its flow closed setup at SS
+                                   by 0.3 ps (run 17: 4.9 ps), and the top missed setup by 47 ps
+                                   at global route (run 17: 8 ps).
+Collector ends each unit on the    The top synthesized to 25,731 cells in place of 25,756, its
+flag                               global route overflowed more (188,805 tracks in the first
+                                   routes against 142,090), and it missed setup by 142 ps at
+                                   global route and 42 ps after detailed-route repair (run 17:
+                                   8 and 0 ps).
+=================================  ===============================================================
+
+A one-bit change moves the whole synthesized netlist of the level that holds it, and each
+level closes with a few picoseconds to spare, so either fix needs a closure round of its own.
+It is left for the next change to the partition's RTL, which the return-collision defect
+(Broom-LF Test Notes, section 1) needs too.

@@ -92,7 +92,7 @@ On a stop link the sender launches a beat only in a cycle in which its registere
 is high, so each cycle of ready lets one beat go. The top's receiver counts the beats in flight
 and grants one engine at a time for a known number of beats, so it needs no queue for each
 partition (section 7). The engine drives ``pixel_out_last`` on the last beat of each unit,
-and the collector ends the unit on it.
+although the collector ends a unit by its beat count.
 
 ``line_data`` has no ready. The engine requests a line-buffer word only when it has room for
 it, and words return in request order, at most 5 cycles after the macro takes the address.

@@ -19,7 +19,6 @@ module collector #(
   // partition pins
   input  logic [3:0][159:0] engine_out_data,
   input  logic [3:0]        engine_out_start,
-  input  logic [3:0]        engine_out_last,
   input  logic [3:0][3:0]   engine_out_frame,
   input  logic [3:0]        engine_out_valid,
   output logic [3:0]        engine_out_ready,
@@ -42,7 +41,6 @@ module collector #(
   // ==========================================================================
 
   logic [3:0]        port_valid;
-  logic [3:0]        port_last;
   logic [3:0][164:0] port_data;
   logic [3:0]        ready_register;
   logic              go_next;
@@ -61,7 +59,6 @@ module collector #(
 
     // Loaded every cycle, as an enable from the partition's pin can't be gated
     always_ff @(posedge clk) begin
-      port_last[k] <= engine_out_last[k];
       port_data[k] <= {engine_out_start[k], engine_out_frame[k], engine_out_data[k]};
     end
 
@@ -121,9 +118,7 @@ module collector #(
   // its unit has left, so no beat of a later unit is ever under way. Every
   // beat that may still come has a queue slot kept for it. The queue count
   // leaves out this cycle's pop, to keep pixel_out_ready off this path. The
-  // unit's length is loaded into left a cycle ahead, off the go path. The
-  // unit ends on the engine's last-beat flag, which falls on the beat that
-  // brings left to zero.
+  // unit's length is loaded into left a cycle ahead, off the go path.
   logic                   loaded;
   logic [8:0]             left;
   logic                   arrival;
@@ -133,7 +128,7 @@ module collector #(
   logic [QUEUE_DEPTH-1:0] queue_filled;
 
   assign arrival   = |port_valid;
-  assign unit_done = loaded && |(port_valid & port_last);
+  assign unit_done = loaded && arrival && left == 9'd1;
   assign in_flight = 3'(arrival) + 3'(go_history[0]) + 3'(go_history[1]) + 3'(go_history[2]);
 
   always_comb begin
