@@ -777,6 +777,46 @@ def case_reset_timing(folder):
                           variants, len(phase1_out))
 
 
+# Each cut phase of reset_sweep is reset while the first engine merges the strip returned
+# for its second superblock. That merge takes 288 cycles and starts about 234 cycles after
+# the phase's last pixel beat is taken, so the base point lies near its middle and may
+# move by about 130 cycles either way. A merge beat takes 9 cycles, and its read count is
+# nonzero for only 3 of them, so the resets step by one cycle from phase to phase and
+# cover every cycle of a merge beat.
+SWEEP_BASE_DELAY = 374
+SWEEP_DELAY_STEP = 1
+SWEEP_CUT_PHASES = 9
+
+
+def case_reset_sweep(folder):
+    """Core resets during the chroma merge of the first engine, one a phase, each
+    later by SWEEP_DELAY_STEP cycles, then a last phase that runs to its end. Each
+    phase holds two 128x128 frames of its own numbers with their packets, and every
+    phase after a reset must leave exactly as the model gives it."""
+    rng = random.Random(1018)
+    pixel_in = []
+    mode_info = []
+    pixel_out = []
+    phases = []
+    steps = []
+    for phase in range(SWEEP_CUT_PHASES + 1):
+        frames = [new_frame(rng, (2 * phase + k) % 16, 128, 128) for k in (0, 1)]
+        phase_mi = [beat for frame in frames
+                    for beat in frame_mode_info(frame, random_config(rng, frame.number, 16, 16),
+                                                lambda sx, sy: random_records(rng))]
+        phase_out = all_out(run_checked(frames, phase_mi, ["paired", "paired"]))
+        phases.append((len(pixel_in), len(mode_info), len(pixel_out)))
+        pixel_in += all_in(frames)
+        mode_info += phase_mi
+        steps.append(step(STEP_SEND, len(pixel_in), len(mode_info)))
+        if phase < SWEEP_CUT_PHASES:
+            steps += [step(STEP_WAIT_IN, len(pixel_in), phases[-1][1]),
+                      step(STEP_DELAY, SWEEP_BASE_DELAY + SWEEP_DELAY_STEP * phase),
+                      step(STEP_CORE_RESET, phase + 1)]
+        pixel_out += phase_out
+    return write_scripted(folder, pixel_in, mode_info, pixel_out, phases, steps)
+
+
 CASES = {
     "workload": case_workload,
     "random_sizes": case_random_sizes,
@@ -795,6 +835,7 @@ CASES = {
     "skip_edges": case_skip_edges,
     "reset_lost_packet": case_reset_lost_packet,
     "reset_timing": case_reset_timing,
+    "reset_sweep": case_reset_sweep,
 }
 
 

@@ -19,7 +19,8 @@ module broom_lf_tb;
   localparam int  MAX_UNITS            = 1024;
   localparam int  MAX_COUNTS           = 16;
   localparam int  MAX_SCRIPT_LINES     = 64;
-  localparam int  MAX_PHASES           = 8;
+  localparam int  MAX_PHASES           = 16;
+  localparam int  MAX_RESETS           = 16;
   localparam int  SCAN_BITS            = broom_lf_pkg::SCAN_CHAINS;
 
   localparam real ENTROPY_PERIOD_NS    = 1.25;
@@ -959,10 +960,10 @@ module broom_lf_tb;
   // the next phase, which drops what the one before had left.
 
   int  resets_done = 0;
-  bit  reset_is_core [4];
-  real reset_release_ns [4];
-  int  reset_pixel [4];
-  int  reset_mode  [4];
+  bit  reset_is_core    [MAX_RESETS];
+  real reset_release_ns [MAX_RESETS];
+  int  reset_pixel      [MAX_RESETS];
+  int  reset_mode       [MAX_RESETS];
 
   task automatic load_script(input int lines);
     string path;
@@ -1043,7 +1044,7 @@ module broom_lf_tb;
   endtask
 
   task automatic note_release(input bit core, input int pixel_beat, input int mode_beat);
-    if (resets_done == 4) begin
+    if (resets_done == MAX_RESETS) begin
       fail("too many resets in the script");
     end
     reset_is_core[resets_done]    = core;
