@@ -79,3 +79,23 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched during layout, and the RTL ties the scan outputs low"
+
+# ============================================================================
+# Partition bench
+# ============================================================================
+
+# One engine alone, driven at its pins from the model's port vectors
+[[extra_bench]]
+top      = "lf_engine_pins_tb"
+files    = ["tb/lf_engine_pins_tb.sv"]
+plusargs = [
+  "+test=stream",
+  "+test=stall +seed=1",
+  "+test=stall +seed=2",
+  "+test=long_stall",
+  "+test=line_write_hold",
+  "+test=busy",
+  "+test=late_west",
+  "+test=paced_west",
+  "+test=reset",
+]
