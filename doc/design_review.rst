@@ -246,4 +246,4 @@ flag                               global route overflowed more (188,805 tracks 
 A one-bit change moves the whole synthesized netlist of the level that holds it, and each
 level closes with a few picoseconds to spare, so either fix needs a closure round of its own.
 It is left for the next change to the partition's RTL, which the return-collision defect
-(Broom-LF Test Notes, section 1) needs too.
+(Known Misses, section 1) needs too.
