@@ -2,7 +2,7 @@
 Broom-LF Integration
 ======================
 
-.. |run| replace:: run 17
+.. |run| replace:: run 18
 
 1 Block
 =======
@@ -314,8 +314,10 @@ and DRC and LVS took them as their LEF pins, so the chip's GDS merge must supply
 Each line of a clock-arrival file reads ``registers N slew S mean M``. It gives the mean clock
 arrival M in ps at the partition's N registers for a transition of S ps at its clock pin, for S
 from 0 to 40 ps in steps of 10. The top balances its own registers against that mean, and the
-figures are estimates because they come from the abstract. In |run| the trunk report read 98.6%
-of the partition's trunk on M5 and M6, and 98.5% of the top's on M6 and M7.
+figures are estimates because they come from the abstract. In |run| the routed centrelines of
+the DEF put 98.6% of the partition's trunk on M5 and M6 and 98.5% of the top's on M6 and M7.
+The trunk report measures the database's shapes, which include the vias' landings on M2 to M4,
+and reads 95.0% and 96.2%. ``make handoff-check`` reads every view back once in a fresh session.
 
 10 Known limits
 ===============

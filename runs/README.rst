@@ -166,6 +166,26 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 119,641 placed cells
+   * - 18 clean sign-off at release
+     - lf_engine
+     - sign-off, release bars
+     - +10.6 (flow +4.9)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 117,264 placed cells
+   * - 18 clean sign-off at release
+     - broom_lf
+     - sign-off, release bars
+     - +4.9 (flow +3.1)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 119,641 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png`` (both run 17).
+routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png``, drawn from run 17's
+DEFs, which run 18 rebuilt byte for byte. The trials of run 18 on the unused last-beat flag
+reached global route and detailed route and are described in its record.
