@@ -49,8 +49,9 @@ What is open:
 
 - A partition defect found by the partition bench: a late, paced west strip and a returned
   strip reaching one buffer together overflow the return's arrival queue. It is listed as a
-  known miss (`tests/known_misses.rst`), no top-level run has shown it, and its fix is a change
-  to the partition's RTL.
+  known miss (`tests/known_misses.rst`). No top-level run has shown it, and a probe of every
+  top-level run found the queue at 2 entries of 3 at most. Its fix is a change to the
+  partition's RTL.
 - The partitions' `pixel_out_last` output is left open by the top. Removing it or using it
   moved the synthesized netlist and lost timing closure in both trials, so it waits for that
   same RTL change (Broom-LF Design Review, section 4).
