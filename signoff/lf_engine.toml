@@ -98,4 +98,5 @@ plusargs = [
   "+test=late_west",
   "+test=paced_west",
   "+test=reset",
+  "+test=return_collision",
 ]
