@@ -77,18 +77,30 @@ module lf_fifo #(
 
   // One clock gate a slot in place of a hold multiplexer a bit
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic             slot_enable;
     logic             slot_clk;
     logic [WIDTH-1:0] slot;
 
+    assign slot_enable = (to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset;
+
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      ((to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset),
+      .enable      (slot_enable),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       slot <= push_data;
+    end
+
+    // A slot takes data only in a cycle that pushes into it. A slot enabled in another
+    // cycle holds no entry unless the FIFO is full, so the outputs may never show it;
+    // this check sees such an enable in any cycle.
+    always_ff @(posedge clk) begin
+      if (assertions_armed && !reset) begin
+        assert (!slot_enable || (push && !to_head && (write_pointer == ADDRESS_BITS'(k))));
+      end
     end
 
     assign slots[k] = slot;

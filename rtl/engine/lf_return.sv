@@ -170,4 +170,22 @@ module lf_return
 
   assign done = merge_beat == 6'd32;
 
+  // Assertions wait for a full reset
+  logic assertions_armed;
+
+  lf_assertion_arm u_assertion_arm (
+    .clk   (clk),
+    .reset (reset),
+    .armed (assertions_armed)
+  );
+
+  // The read count is clear while the merge parks a beat or writes. A count cleared a
+  // cycle late, in the first write cycle, meets no read there, so the outputs may never
+  // show it; this check sees it in that cycle.
+  always_ff @(posedge clk) begin
+    if (assertions_armed && !reset && !start) begin
+      assert (!((state == PARK) || (state == WRITE)) || (returned == 2'd0));
+    end
+  end
+
 endmodule

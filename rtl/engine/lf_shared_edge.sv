@@ -369,4 +369,27 @@ module lf_shared_edge
 
   assign done = rows_written[7] && (beats_returned == 7'd96);
 
+  // Assertions wait for a full reset
+  logic assertions_armed;
+
+  lf_assertion_arm u_assertion_arm (
+    .clk   (clk),
+    .reset (reset),
+    .armed (assertions_armed)
+  );
+
+  // The returned-beat count moves only on a send. A count that moved between sends would
+  // reach 96 only after the last send, so done and the outputs may never show it; this
+  // check sees it in the first cycle without a send.
+  logic [6:0] beats_returned_before = '0;
+  logic       beats_held            = 1'b0;
+
+  always_ff @(posedge clk) begin
+    beats_returned_before <= beats_returned;
+    beats_held            <= !(reset || start) && !send;
+    if (assertions_armed && !reset && beats_held) begin
+      assert (beats_returned == beats_returned_before);
+    end
+  end
+
 endmodule
