@@ -64,6 +64,7 @@ module reset_x_tb;
   logic        engine_pixel_in_ready;
   logic        engine_edge_in_ready;
   logic        engine_pixel_out_start;
+  logic        engine_pixel_out_last;
   logic        engine_pixel_out_valid;
   logic        engine_line_request_valid;
   logic        engine_line_write_valid;
@@ -88,6 +89,7 @@ module reset_x_tb;
     .edge_in_ready        (engine_edge_in_ready),
     .pixel_out_data       (),
     .pixel_out_start      (engine_pixel_out_start),
+    .pixel_out_last       (engine_pixel_out_last),
     .pixel_out_frame      (),
     .pixel_out_valid      (engine_pixel_out_valid),
     .pixel_out_ready      (1'b1),
@@ -121,16 +123,16 @@ module reset_x_tb;
   // ==========================================================================
 
   logic [115:0] top_controls;
-  logic [33:0]  engine_controls;
+  logic [34:0]  engine_controls;
   assign top_controls = {top_pixel_in_ready, top_pixel_out_start, top_pixel_out_valid, top_mode_info_ready,
                          top_scan_out};
   assign engine_controls = {engine_pixel_in_ready, engine_edge_in_ready, engine_pixel_out_start,
-                            engine_pixel_out_valid, engine_line_request_valid,
+                            engine_pixel_out_last, engine_pixel_out_valid, engine_line_request_valid,
                             engine_line_write_valid, engine_strip_west_in_ready, engine_strip_west_out_valid,
                             engine_strip_east_out_valid, engine_strip_east_in_ready, engine_scan_out};
 
   localparam string TOP_NAMES [4] = '{"pixel_in_ready", "pixel_out_start", "pixel_out_valid", "mode_info_ready"};
-  localparam string ENGINE_NAMES [10] = '{"pixel_in_ready", "edge_in_ready", "pixel_out_start",
+  localparam string ENGINE_NAMES [11] = '{"pixel_in_ready", "edge_in_ready", "pixel_out_start", "pixel_out_last",
                                           "pixel_out_valid", "line_request_valid", "line_write_valid",
                                           "strip_west_in_ready", "strip_west_out_valid", "strip_east_out_valid",
                                           "strip_east_in_ready"};
@@ -172,8 +174,8 @@ module reset_x_tb;
         if ($isunknown(top_scan_out)) begin
           note({"broom_lf.scan_out (", phase, ")"});
         end
-        for (int i = 0; i < 10; i++) begin
-          if ($isunknown(engine_controls[33 - i])) begin
+        for (int i = 0; i < 11; i++) begin
+          if ($isunknown(engine_controls[34 - i])) begin
             note({"lf_engine.", ENGINE_NAMES[i], " (", phase, ")"});
           end
         end

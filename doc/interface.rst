@@ -91,8 +91,8 @@ ready.
 On a stop link the sender launches a beat only in a cycle in which its registered copy of ready
 is high, so each cycle of ready lets one beat go. The top's receiver counts the beats in flight
 and grants one engine at a time for a known number of beats, so it needs no queue for each
-partition (section 7). The collector ends a unit by the beat count that the unit's header
-flags give (section 3.2), so ``pixel_out`` carries no last-beat flag.
+partition (section 7). The engine drives ``pixel_out_last`` on the last beat of each unit,
+although the collector ends a unit by its beat count.
 
 ``line_data`` has no ready. The engine requests a line-buffer word only when it has room for
 it, and words return in request order, at most 5 cycles after the macro takes the address.
@@ -311,6 +311,7 @@ edge_in_data                in   64     south  header beat, then 96 edge beats (
 edge_in_valid, _ready       i/o  1      south
 pixel_out_data              out  160    south  output unit beats (section 3.2)
 pixel_out_start             out  1      south  first beat of a frame
+pixel_out_last              out  1      south  last beat of the unit
 pixel_out_frame             out  4      south  frame number
 pixel_out_valid, _ready     o/i  1      south
 line_request_column         out  7      south  superblock column 0..119

@@ -321,16 +321,6 @@ banks also hold the strip received from the west neighbour, the line-buffer rows
 parameters. One buffer holds 4 x 256 x 128 = 131,072 bits, against 61,440 bits of pixels, 7,680
 of strip, 6,480 of line-buffer rows and 6,144 of edge parameters (81,744 bits).
 
-Each bank takes one access a cycle, and its requesters are served on fixed priority. The two
-strip arrivals come first, because their senders never wait (Broom-LF Interface, section 2.2):
-the strip from the west neighbour and the engine's own strip returned by the east neighbour.
-Both may write one buffer at up to one beat a cycle, beat k of the west strip in bank k mod 4.
-The returned strip always keeps its bank. Where the head of the west strip's three-entry
-arrival queue wants that bank, the queue writes its second entry instead, which lies in the
-next bank, or waits a cycle if it holds the head alone. The west queue therefore writes a beat
-in every cycle in which it holds two entries and never holds more than two, and the returned
-strip's queue never holds more than one. Assertions in the RTL check both bounds.
-
 The vertical pass works in strips of ``TRANSPOSE_COLUMNS`` columns (8, and the RTL also builds
 with 16). Its results go into the transpose buffer in flops, 71 rows by 8 columns of 10 bits
 (5,680 flops), which hold the 7 luma rows above the superblock and its own 64. The horizontal
@@ -522,7 +512,7 @@ Pins                                                       Edge    Count
 =========================================================  ======  =====
 pixel_in (160 + valid, ready)                              south   162
 edge_in (64 + valid, ready)                                south   66
-pixel_out (160 + start, 4 frame, valid, ready)             south   167
+pixel_out (160 + start, last, 4 frame, valid, ready)       south   168
 line_request (7 column + 5 word + valid, ready)            south   14
 line_data (240 + valid)                                    south   241
 line_write (7 column + 5 word + 240 + valid, ready)        south   254
@@ -535,9 +525,9 @@ strip_east_out, strip_east_in (2 x (80 + valid, ready))    east    164
 The pins of each edge are placed as listed below.
 
 =====  =====  ========  ========  ========================
-Edge   Pins   Layers    Pitch     Span (run 19)
+Edge   Pins   Layers    Pitch     Span (run 17)
 =====  =====  ========  ========  ========================
-south  980    M5, M3    0.271 um  6.08 to 271.48 um
+south  981    M5, M3    0.271 um  6.08 to 271.48 um
 west   164    M4        0.24 um   30.7 to 69.8 um
 east   164    M4        0.24 um   30.7 to 69.8 um
 =====  =====  ========  ========  ========================

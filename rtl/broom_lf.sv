@@ -188,7 +188,8 @@ module broom_lf
   logic [3:0]        engine_out_valid;
   logic [3:0]        engine_out_ready;
 
-  // A unit ends after the beat count its header flags give
+  // A unit ends after the beat count its header flags give, so the
+  // engines' pixel_out_last is not needed here.
   collector u_collector (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -277,6 +278,7 @@ module broom_lf
     .edge_in_ready        (engine_edge_ready[0]),
     .pixel_out_data       (engine_out_data[0]),
     .pixel_out_start      (engine_out_start[0]),
+    .pixel_out_last       (),
     .pixel_out_frame      (engine_out_frame[0]),
     .pixel_out_valid      (engine_out_valid[0]),
     .pixel_out_ready      (engine_out_ready[0]),
@@ -320,6 +322,7 @@ module broom_lf
     .edge_in_ready        (engine_edge_ready[1]),
     .pixel_out_data       (engine_out_data[1]),
     .pixel_out_start      (engine_out_start[1]),
+    .pixel_out_last       (),
     .pixel_out_frame      (engine_out_frame[1]),
     .pixel_out_valid      (engine_out_valid[1]),
     .pixel_out_ready      (engine_out_ready[1]),
@@ -363,6 +366,7 @@ module broom_lf
     .edge_in_ready        (engine_edge_ready[2]),
     .pixel_out_data       (engine_out_data[2]),
     .pixel_out_start      (engine_out_start[2]),
+    .pixel_out_last       (),
     .pixel_out_frame      (engine_out_frame[2]),
     .pixel_out_valid      (engine_out_valid[2]),
     .pixel_out_ready      (engine_out_ready[2]),
@@ -406,6 +410,7 @@ module broom_lf
     .edge_in_ready        (engine_edge_ready[3]),
     .pixel_out_data       (engine_out_data[3]),
     .pixel_out_start      (engine_out_start[3]),
+    .pixel_out_last       (),
     .pixel_out_frame      (engine_out_frame[3]),
     .pixel_out_valid      (engine_out_valid[3]),
     .pixel_out_ready      (engine_out_ready[3]),

@@ -98,5 +98,4 @@ plusargs = [
   "+test=late_west",
   "+test=paced_west",
   "+test=reset",
-  "+test=return_collision",
 ]

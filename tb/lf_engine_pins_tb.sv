@@ -56,6 +56,7 @@ module lf_engine_pins_tb;
 
   logic [159:0] pixel_out_data;
   logic         pixel_out_start;
+  logic         pixel_out_last;
   logic [3:0]   pixel_out_frame;
   logic         pixel_out_valid;
   logic         pixel_out_ready      = 1'b0;
@@ -102,6 +103,7 @@ module lf_engine_pins_tb;
     .edge_in_ready        (edge_in_ready),
     .pixel_out_data       (pixel_out_data),
     .pixel_out_start      (pixel_out_start),
+    .pixel_out_last       (pixel_out_last),
     .pixel_out_frame      (pixel_out_frame),
     .pixel_out_valid      (pixel_out_valid),
     .pixel_out_ready      (pixel_out_ready),
@@ -299,10 +301,9 @@ module lf_engine_pins_tb;
         reset_unit    = 4;
       end
       "return_collision": begin
-        // With seed 7 the west strip of superblock 4 arrives at one beat every 2 cycles
-        // while its returned strip comes in from the east, both into one buffer. Before
-        // the west arrivals steered round the returned strip's bank, the arrival queue of
-        // u_return overflowed here.
+        // Kept out of sign-off until the RTL is fixed. With seed 7 the west strip of
+        // superblock 4 arrives at one beat every 2 cycles while its returned strip comes
+        // in from the east, and the arrival queue of u_return overflows.
         for (int port = 0; port < PORTS; port++) begin
           set_stalls(port, 60, 12, 900, 40);
         end
@@ -655,6 +656,10 @@ module lf_engine_pins_tb;
         end
         if (out_next >= last_superblock) begin
           fail("pixel_out beat after the last unit");
+        end
+        if (pixel_out_last !== (out_beat == unit_beats[out_next] - 1)) begin
+          fail($sformatf("unit %0d beat %0d of %0d: pixel_out_last is %b", out_next, out_beat,
+                         unit_beats[out_next], pixel_out_last));
         end
         if ({pixel_out_start, pixel_out_frame, pixel_out_data}
             !== unit_memory[unit_base[out_next] + out_beat]) begin

@@ -189,8 +189,6 @@ proc feed_block_clocks {} {
         estimate_parasitics -placement
     }
 
-    delay_partition_clocks
-
     # The port's driver sees a long net to the trunk and the register tree,
     # which broke the 40 ps clock slew at the port. One strong buffer beside
     # the pin now drives both.
@@ -198,34 +196,6 @@ proc feed_block_clocks {} {
         -buffer_name clock_port_buffer -net_name clock_port_net
 
     delay_block_input_clocks
-}
-
-# ----------------------------------------------------------------------------
-# Late partition clocks
-# ----------------------------------------------------------------------------
-
-# The dispatcher's stage registers send each partition's pixel beats from the
-# middle of the band, and those of the easternmost partition cross about 500 um
-# of it behind a gated branch of the register tree (u_engine3 missed setup at
-# SS by 22 ps after the routed repair, while its outputs kept 71 ps of setup
-# and its inputs 80 ps of hold at FF). Its clock pin comes a few delay cells
-# after the trunk, once the balance is set without them.
-proc delay_partition_clocks {} {
-    global delayed_partition_clocks partition_clock_delay_cells clock_delay_buffer clock_block_pin trunk_drop
-    foreach name $delayed_partition_clocks {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} { error "block clocks: no partition $name" }
-        set loads [get_pins $name/$clock_block_pin]
-        lassign [iterm_point [$inst findITerm $clock_block_pin]] x y
-        set location [list $x [expr {$y - $trunk_drop}]]
-        for {set cell 0} {$cell < $partition_clock_delay_cells} {incr cell} {
-            set delay [get_full_name [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads \
-                -location $location -buffer_name partition_clock_delay -net_name partition_clock_delay]]
-            set loads [get_pins $delay/A]
-        }
-    }
-    puts [format "Clock tree: %d delay cells ahead of the clock pins of %s" \
-        [expr {$partition_clock_delay_cells * [llength $delayed_partition_clocks]}] $delayed_partition_clocks]
 }
 
 # ----------------------------------------------------------------------------

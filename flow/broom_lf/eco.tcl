@@ -182,45 +182,41 @@ via_figures "slew drivers ([llength $swapped] cells)"
 
 # Cells on paths short of the setup margin, the slowest of each path first,
 # while hold keeps its floor
-proc faster_setup_batches {label} {
-    global vt_hold_margin via_setup_margin swapped
-    set hold_floor [expr {min($vt_hold_margin, [worst_slack -min])}]
-    for {set round 0} {$round < 8 && [worst_slack -max] < $via_setup_margin} {incr round} {
-        set batch {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-                              -slack_max $via_setup_margin] {
-            set best NULL
-            set best_delay 0.0
-            set previous ""
-            foreach point [get_property $path_end points] {
-                set pin [get_property $point pin]
-                set arrival [get_property $point arrival]
-                if {$previous ne "" && [get_property $pin direction] eq "output"} {
-                    set delay [expr {$arrival - $previous}]
-                    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-                    if {$inst ne "NULL" && $delay > $best_delay && $inst ni $batch && ![on_clock_net $inst]
-                        && [faster_twin $inst] ne "NULL"} {
-                        set best $inst
-                        set best_delay $delay
-                    }
+set hold_floor [expr {min($vt_hold_margin, [worst_slack -min])}]
+for {set round 0} {$round < 8 && [worst_slack -max] < $via_setup_margin} {incr round} {
+    set batch {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                          -slack_max $via_setup_margin] {
+        set best NULL
+        set best_delay 0.0
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set delay [expr {$arrival - $previous}]
+                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst ne "NULL" && $delay > $best_delay && $inst ni $batch && ![on_clock_net $inst]
+                    && [faster_twin $inst] ne "NULL"} {
+                    set best $inst
+                    set best_delay $delay
                 }
-                set previous $arrival
             }
-            if {$best ne "NULL"} { lappend batch $best }
+            set previous $arrival
         }
-        if {![llength $batch]} break
-        set masters [lmap inst $batch {$inst getMaster}]
-        foreach inst $batch { $inst swapMaster [faster_twin $inst] }
-        if {[worst_slack -min] < $hold_floor} {
-            foreach inst $batch master $masters { $inst swapMaster $master }
-            puts "Via round: $label batch $round taken back for hold"
-            break
-        }
-        lappend swapped {*}$batch
-        via_figures "$label batch $round ([llength $batch] cells)"
+        if {$best ne "NULL"} { lappend batch $best }
     }
+    if {![llength $batch]} break
+    set masters [lmap inst $batch {$inst getMaster}]
+    foreach inst $batch { $inst swapMaster [faster_twin $inst] }
+    if {[worst_slack -min] < $hold_floor} {
+        foreach inst $batch master $masters { $inst swapMaster $master }
+        puts "Via round: setup batch $round taken back for hold"
+        break
+    }
+    lappend swapped {*}$batch
+    via_figures "setup batch $round ([llength $batch] cells)"
 }
-faster_setup_batches setup
 puts [format "Via round: %d cells to a faster flavour, %d of %d cells SLVT now (%.1f%%)" [llength $swapped] \
     [llength [slvt_cells]] $total [expr {100.0 * [llength [slvt_cells]] / $total}]]
 
@@ -451,17 +447,10 @@ if {[dict size $trims]} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $results/6_1_eco_drc.rpt -verbose 1
     read_via_parasitics
-    # The trim moves the registers' mean, from which the port budgets count
-    read_constraints
     via_figures "clock trim routed"
     if {[worst_slack -min] < $hold_floor} {
         repair_hold_on_extracted_wires $extraction_rules
         read_via_parasitics
-        # The hold cells can leave a path short of setup that is tight both
-        # ways: after one trim, 461 hold cells left a pixel port path 7 ps
-        # short at SS. Its cells take a faster flavour, as in the via round,
-        # while hold keeps its floor.
-        faster_setup_batches "after the trim, setup"
     }
 }
 set after {}

@@ -68,33 +68,3 @@ foreach {name share patterns} [list \
     set x0 [expr {$core_x0 + $share * $core_w - $link_guide_w / 2}]
     guide $name $x0 $guide_y0 [expr {$x0 + $link_guide_w}] $guide_y1 $patterns
 }
-
-# The pixel beats cross the band in two register stages: the dispatcher's
-# input register beside the west pins, and a stage for each partition under
-# its pixel pins. The placer pulled the input register up to 300 um east and
-# spread the easternmost partition's stage over 200 um, about 300 um short of
-# its partition, and both hops into that partition missed setup (by 49 and
-# 183 ps at global route, where the layout of run 17 had them within 6 ps).
-# The input register starts beside its pins, and that stage under the pixel
-# pins of its western neighbour, as in run 17, which leaves each hop about
-# 550 and 300 um. The stage is clocked behind a gated branch of the tree, so
-# the first hop has the more time.
-set pixel_pin_ys {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match pixel_in_data* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    lappend pixel_pin_ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {![llength $pixel_pin_ys]} { error "guides: no pixel_in_data pin" }
-guide pixel_input $core_x0 [expr {[tcl::mathfunc::min {*}$pixel_pin_ys] - $pixel_guide_margin}] \
-    [expr {$core_x0 + $pixel_guide_w}] [expr {[tcl::mathfunc::max {*}$pixel_pin_ys] + $pixel_guide_margin}] {
-    u_dispatcher.input_data\\[*
-}
-
-set neighbour_x [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_engine2] getBBox] xMin]]
-guide pixel_stage_east [expr {$neighbour_x + [lindex $pixel_stage_span 0]}] $guide_y0 \
-    [expr {$neighbour_x + [lindex $pixel_stage_span 1]}] $guide_y1 {
-    u_dispatcher.pixel_stage_inverted\\[4[89][0-9]\\]*
-    u_dispatcher.pixel_stage_inverted\\[5[0-9][0-9]\\]*
-    u_dispatcher.pixel_stage_inverted\\[6[0-3][0-9]\\]*
-}

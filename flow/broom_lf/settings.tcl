@@ -95,13 +95,6 @@ set link_guide_h      40.0      ;# um
 set link_near_share   0.30      ;# of the core's width from the sender
 set link_middle_share 0.65
 
-# The dispatcher's pixel input register beside the west pins, and the
-# easternmost partition's pixel stage under the pixel pins of its western
-# neighbour (x from that partition's west edge)
-set pixel_guide_w      40.0      ;# um
-set pixel_guide_margin 10.0      ;# um above and below the pins
-set pixel_stage_span   {6.0 50.0}
-
 set place_density     0.55
 
 # The buses between the line buffer and the partitions need their
@@ -140,11 +133,6 @@ set clock_delay_buffer   BUFx4_ASAP7_75t_R
 set clock_port_buffer    BUFx16f_ASAP7_75t_R ;# beside the clock pin, so the port drives one short wire
 set clock_balance_window 10      ;# ps
 set clock_balance_steps  12
-
-# The easternmost partition's clock pin a delay cell late, for the dispatcher's
-# pixel beats that cross the whole band into it
-set delayed_partition_clocks     {u_engine3}
-set partition_clock_delay_cells  1
 
 # Collector inputs clocked late, for partitions' outputs that cross the band
 set delayed_input_partitions {0 1}

@@ -75,7 +75,7 @@ set data_inputs [get_ports {
 set data_outputs [get_ports {
   pixel_in_ready
   edge_in_ready
-  pixel_out_data[*] pixel_out_start pixel_out_frame[*] pixel_out_valid
+  pixel_out_data[*] pixel_out_start pixel_out_last pixel_out_frame[*] pixel_out_valid
   line_request_column[*] line_request_word[*] line_request_valid
   line_write_column[*] line_write_word[*] line_write_data[*] line_write_valid
   strip_west_in_ready strip_west_out_data[*] strip_west_out_valid

@@ -99,7 +99,6 @@ set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 set macro_lead_target   60      ;# ps
 set macro_tap_reach     60      ;# um, a longer tap gets a repeater halfway
 set macro_tap_repeater  BUFx12f_ASAP7_75t_R
-set macro_tap_spacing   50      ;# um, repeaters along a longer tap, for the clock slew
 
 # ----------------------------------------------------------------------------
 # Timing repair

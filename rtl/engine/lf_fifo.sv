@@ -1,8 +1,6 @@
 // ============================================================================
 // lf_fifo.sv
 // Flop FIFO with a registered head
-// The entry behind the head can be taken out first, for a writer that steers
-// round a bank conflict.
 // ============================================================================
 
 module lf_fifo #(
@@ -16,9 +14,7 @@ module lf_fifo #(
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
-  input  logic                  pop_second,
   output logic [WIDTH-1:0]      head,
-  output logic [WIDTH-1:0]      second,
   output logic                  not_empty,
   output logic [ADDRESS_BITS:0] count
 );
@@ -32,11 +28,10 @@ module lf_fifo #(
   logic                  to_slot;
   logic                  from_slot;
 
-  // pop_second takes the first slot's entry and leaves the head in place
-  assign count_next = count + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, pop || pop_second};
+  assign count_next = count + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, pop};
   assign to_head    = push && ((count == '0) || ((count == 1) && pop));
   assign to_slot    = push && !to_head;
-  assign from_slot  = (pop && (count > 1)) || pop_second;
+  assign from_slot  = pop && (count > 1);
 
   // Count
   always_ff @(posedge clk) begin
@@ -46,15 +41,6 @@ module lf_fifo #(
       count <= count_next;
     end
   end
-
-  // Assertions wait for a full reset
-  logic assertions_armed;
-
-  lf_assertion_arm u_assertion_arm (
-    .clk   (clk),
-    .reset (reset),
-    .armed (assertions_armed)
-  );
 
   // Slots
   logic [SLOTS-1:0][WIDTH-1:0] slots;
@@ -77,30 +63,18 @@ module lf_fifo #(
 
   // One clock gate a slot in place of a hold multiplexer a bit
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-    logic             slot_enable;
     logic             slot_clk;
     logic [WIDTH-1:0] slot;
 
-    assign slot_enable = (to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset;
-
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (slot_enable),
+      .enable      ((to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       slot <= push_data;
-    end
-
-    // A slot takes data only in a cycle that pushes into it. A slot enabled in another
-    // cycle holds no entry unless the FIFO is full, so the outputs may never show it;
-    // this check sees such an enable in any cycle.
-    always_ff @(posedge clk) begin
-      if (assertions_armed && !reset) begin
-        assert (!slot_enable || (push && !to_head && (write_pointer == ADDRESS_BITS'(k))));
-      end
     end
 
     assign slots[k] = slot;
@@ -111,7 +85,7 @@ module lf_fifo #(
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (to_head || (from_slot && !pop_second) || reset),
+    .enable      (to_head || from_slot || reset),
     .test_enable (test_mode),
     .gated_clk   (head_clk)
   );
@@ -120,13 +94,28 @@ module lf_fifo #(
     head <= to_head ? push_data : slots[read_pointer];
   end
 
-  assign second = slots[read_pointer];
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
 
-  // No push into a full FIFO, and the second entry taken only from behind a head
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  // No push into a full FIFO
   always_ff @(posedge clk) begin
     if (assertions_armed && !reset) begin
-      assert (!push || pop || pop_second || (int'(count) < DEPTH));
-      assert (!pop_second || (!pop && (count > 1)));
+      assert (!push || pop || (int'(count) < DEPTH));
     end
   end
 

@@ -83,17 +83,15 @@ module lf_loader
     .ADDRESS_BITS (3),
     .DEPTH        (5)
   ) u_deferred (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (pixel_valid),
-    .push_data  ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_data[159:80]}),
-    .pop        (deferred_grant),
-    .pop_second (1'b0),
-    .head       (deferred_head),
-    .second     (),
-    .not_empty  (deferred_not_empty),
-    .count      ()
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (pixel_valid),
+    .push_data ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_data[159:80]}),
+    .pop       (deferred_grant),
+    .head      (deferred_head),
+    .not_empty (deferred_not_empty),
+    .count     ()
   );
 
   assign deferred_request = deferred_not_empty;
@@ -211,14 +209,23 @@ module lf_loader
   assign edges_done = (edge_beat == 7'd97) && (slot_valid == '0);
   assign idle       = (pixel_beat == '0) && (edge_beat == '0);
 
-  // Assertions wait for a full reset
-  logic assertions_armed;
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
 
-  lf_assertion_arm u_assertion_arm (
-    .clk   (clk),
-    .reset (reset),
-    .armed (assertions_armed)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      assertions_armed <= 1'b1;
+    end
+  end
 
   // Beats come only while loading, every pixel word is taken at once, and the pool
   // has room for every edge word

@@ -19,6 +19,7 @@ module lf_output
   // output port
   output logic [159:0]        pixel_data,
   output logic                pixel_start,
+  output logic                pixel_last,
   output logic [3:0]          pixel_frame,
   output logic                pixel_valid,
   input  logic                pixel_ready_q,
@@ -140,17 +141,15 @@ module lf_output
       .ADDRESS_BITS (1),
       .DEPTH        (3)
     ) u_queue (
-      .clk        (clk),
-      .reset      (reset || start),
-      .test_mode  (test_mode),
-      .push       (beat_pushed[s]),
-      .push_data  ({word_data, low_word}),
-      .pop        (stream_pop[s]),
-      .pop_second (1'b0),
-      .head       (stream_head[s]),
-      .second     (),
-      .not_empty  (stream_not_empty[s]),
-      .count      (queue_count[s])
+      .clk       (clk),
+      .reset     (reset || start),
+      .test_mode (test_mode),
+      .push      (beat_pushed[s]),
+      .push_data ({word_data, low_word}),
+      .pop       (stream_pop[s]),
+      .head      (stream_head[s]),
+      .not_empty (stream_not_empty[s]),
+      .count     (queue_count[s])
     );
   end
 
@@ -197,10 +196,12 @@ module lf_output
   always_ff @(posedge clk) begin
     if (reset) begin
       pixel_valid <= 1'b0;
+      pixel_last  <= 1'b0;
       pixel_start <= 1'b0;
     end else begin
       pixel_valid <= send;
       if (send) begin
+        pixel_last  <= sent_beats == total_beats - 1'b1;
         pixel_start <= (sent_beats == '0) && frame_start;
       end
     end

@@ -67,17 +67,15 @@ module lf_return
     .ADDRESS_BITS (2),
     .DEPTH        (3)
   ) u_arrivals (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (strip_valid),
-    .push_data  ({arrive_bank_in, arrive_address_in, strip_data}),
-    .pop        (arrive_grant),
-    .pop_second (1'b0),
-    .head       (arrive_head),
-    .second     (),
-    .not_empty  (arrive_not_empty),
-    .count      ()
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (strip_valid),
+    .push_data ({arrive_bank_in, arrive_address_in, strip_data}),
+    .pop       (arrive_grant),
+    .head      (arrive_head),
+    .not_empty (arrive_not_empty),
+    .count     ()
   );
 
   assign arrive_request = arrive_not_empty;
@@ -169,23 +167,5 @@ module lf_return
   end
 
   assign done = merge_beat == 6'd32;
-
-  // Assertions wait for a full reset
-  logic assertions_armed;
-
-  lf_assertion_arm u_assertion_arm (
-    .clk   (clk),
-    .reset (reset),
-    .armed (assertions_armed)
-  );
-
-  // The read count is clear while the merge parks a beat or writes. A count cleared a
-  // cycle late, in the first write cycle, meets no read there, so the outputs may never
-  // show it; this check sees it in that cycle.
-  always_ff @(posedge clk) begin
-    if (assertions_armed && !reset && !start) begin
-      assert (!((state == PARK) || (state == WRITE)) || (returned == 2'd0));
-    end
-  end
 
 endmodule

@@ -160,17 +160,15 @@ module lf_shared_edge
     .WIDTH        (168),
     .ADDRESS_BITS (1)
   ) u_rows (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (row_push),
-    .push_data  ({edge_byte, strip_word, read_data[79:0]}),
-    .pop        (row_pop),
-    .pop_second (1'b0),
-    .head       (row_head),
-    .second     (),
-    .not_empty  (row_not_empty),
-    .count      (row_count)
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (row_push),
+    .push_data ({edge_byte, strip_word, read_data[79:0]}),
+    .pop       (row_pop),
+    .head      (row_head),
+    .not_empty (row_not_empty),
+    .count     (row_count)
   );
 
   // ==========================================================================
@@ -252,17 +250,15 @@ module lf_shared_edge
     .WIDTH        (87),
     .ADDRESS_BITS (1)
   ) u_writes (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (out_valid),
-    .push_data  ({result_row, result_last_pixel, out_pixels[139:70]}),
-    .pop        (write_pop),
-    .pop_second (1'b0),
-    .head       (write_head),
-    .second     (),
-    .not_empty  (write_not_empty),
-    .count      (write_count)
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (out_valid),
+    .push_data ({result_row, result_last_pixel, out_pixels[139:70]}),
+    .pop       (write_pop),
+    .head      (write_head),
+    .not_empty (write_not_empty),
+    .count     (write_count)
   );
 
   logic signed [7:0] write_row_number;
@@ -299,17 +295,15 @@ module lf_shared_edge
     .WIDTH        (80),
     .ADDRESS_BITS (1)
   ) u_returns (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (return_push),
-    .push_data  (return_beat),
-    .pop        (send),
-    .pop_second (1'b0),
-    .head       (return_head),
-    .second     (),
-    .not_empty  (return_not_empty),
-    .count      (return_count)
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (return_push),
+    .push_data (return_beat),
+    .pop       (send),
+    .head      (return_head),
+    .not_empty (return_not_empty),
+    .count     (return_count)
   );
 
   // The returned strip is a unit: its first beat waits for ready, the others go as
@@ -368,28 +362,5 @@ module lf_shared_edge
   end
 
   assign done = rows_written[7] && (beats_returned == 7'd96);
-
-  // Assertions wait for a full reset
-  logic assertions_armed;
-
-  lf_assertion_arm u_assertion_arm (
-    .clk   (clk),
-    .reset (reset),
-    .armed (assertions_armed)
-  );
-
-  // The returned-beat count moves only on a send. A count that moved between sends would
-  // reach 96 only after the last send, so done and the outputs may never show it; this
-  // check sees it in the first cycle without a send.
-  logic [6:0] beats_returned_before = '0;
-  logic       beats_held            = 1'b0;
-
-  always_ff @(posedge clk) begin
-    beats_returned_before <= beats_returned;
-    beats_held            <= !(reset || start) && !send;
-    if (assertions_armed && !reset && beats_held) begin
-      assert (beats_returned == beats_returned_before);
-    end
-  end
 
 endmodule

@@ -262,14 +262,23 @@ module lf_vertical
 
   logic look_last;
 
-  // Assertions wait for a full reset
-  logic assertions_armed;
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
 
-  lf_assertion_arm u_assertion_arm (
-    .clk   (clk),
-    .reset (reset),
-    .armed (assertions_armed)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      assertions_armed <= 1'b1;
+    end
+  end
 
   // The lookahead agrees with the row being issued
   always_ff @(posedge clk) begin
@@ -685,20 +694,18 @@ module lf_vertical
     .ADDRESS_BITS (3),
     .DEPTH        (6)
   ) u_writebacks (
-    .clk        (clk),
-    .reset      (reset || start),
-    .test_mode  (test_mode),
-    .push       (writeback_push),
-    .push_data  ({writeback_row.row[1:0],
+    .clk       (clk),
+    .reset     (reset || start),
+    .test_mode (test_mode),
+    .push      (writeback_push),
+    .push_data ({writeback_row.row[1:0],
                  pixel_address(writeback_row.plane, writeback_row.row, writeback_word),
                  pixel_address(writeback_row.plane, writeback_row.row, writeback_word + 3'd1),
                  writeback_row.writeback_count, writeback_words}),
-    .pop        (queue_pop),
-    .pop_second (1'b0),
-    .head       (queue_head),
-    .second     (),
-    .not_empty  (queue_not_empty),
-    .count      (queue_count)
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .not_empty (queue_not_empty),
+    .count     (queue_count)
   );
 
   assign {entry_bank, entry_address, entry_next_address, entry_count, entry_data} = queue_head;

@@ -76,6 +76,7 @@ module lf_engine_tb #(
   logic [ENGINES-1:0]        edge_in_ready;
   logic [ENGINES-1:0][159:0] pixel_out_data;
   logic [ENGINES-1:0]        pixel_out_start;
+  logic [ENGINES-1:0]        pixel_out_last;
   logic [ENGINES-1:0][3:0]   pixel_out_frame;
   logic [ENGINES-1:0]        pixel_out_valid;
   logic [ENGINES-1:0]        pixel_out_ready;
@@ -120,6 +121,7 @@ module lf_engine_tb #(
       .edge_in_ready        (edge_in_ready[k]),
       .pixel_out_data       (pixel_out_data[k]),
       .pixel_out_start      (pixel_out_start[k]),
+      .pixel_out_last       (pixel_out_last[k]),
       .pixel_out_frame      (pixel_out_frame[k]),
       .pixel_out_valid      (pixel_out_valid[k]),
       .pixel_out_ready      (pixel_out_ready[k]),
@@ -335,7 +337,7 @@ module lf_engine_tb #(
   // Collector and check
   // ==========================================================================
 
-  logic [164:0] unit_queue [ENGINES][$];
+  logic [165:0] unit_queue [ENGINES][$];
   int           unit;
   int           out_beat;
   int           errors;
@@ -354,18 +356,18 @@ module lf_engine_tb #(
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         if (pixel_out_valid[e]) begin
-          unit_queue[e].push_back({pixel_out_start[e], pixel_out_frame[e], pixel_out_data[e]});
+          unit_queue[e].push_back({pixel_out_last[e], pixel_out_start[e], pixel_out_frame[e], pixel_out_data[e]});
         end
       end
       idle <= idle + 1;
       if ((out_beat < total_out) && (unit_queue[unit % ENGINES].size() != 0)) begin
-        logic [164:0] beat;
+        logic [165:0] beat;
         beat = unit_queue[unit % ENGINES].pop_front();
         idle <= 0;
-        if (beat !== expected[out_beat][164:0]) begin
+        if (beat !== expected[out_beat][165:0]) begin
           if (errors < 10) begin
             $display("MISMATCH unit %0d beat %0d: got %h expected %h", unit, out_beat, beat,
-                     expected[out_beat][164:0]);
+                     expected[out_beat][165:0]);
           end
           errors <= errors + 1;
         end
