@@ -224,8 +224,8 @@ cycles of reset                        reset pipeline passed a short pulse befor
 =====================================  ===========================================================
 
 The project review after run 17 found that each partition drives ``pixel_out_last`` while the
-top leaves it open, so its register and pin serve no function. Both fixes were laid out from a
-clean build and neither is in the RTL, which stays that of run 17. The trials are listed below.
+top leaves it open, so its register and pin serve no function. Three fixes were laid out from a
+clean build and none is in the RTL, which stays that of run 17. The trials are listed below.
 
 =================================  ===============================================================
 Trial                              Result
@@ -241,9 +241,19 @@ flag                               global route overflowed more (188,805 tracks 
                                    routes against 142,090), and it missed setup by 142 ps at
                                    global route and 42 ps after detailed-route repair (run 17:
                                    8 and 0 ps).
+Port and register removed, with    The partition synthesized to 60,183 cells. After a closure
+the fix of the return-collision    round of six layouts both levels met timing (flow setup +3.9
+defect, as one revision            and +0.7 ps at SS), and the partition's sign-off failed only
+                                   its record of the power figure (42.85 against 44.44 mW). The
+                                   top's mutant check caught 25 of 30 where 26 are needed: the
+                                   draw took in the new steering path of the west arrivals,
+                                   which the top's inputs never reach. The flat clock skew at SS
+                                   came to 135.5 ps against 100 (run 19).
 =================================  ===============================================================
 
 A one-bit change moves the whole synthesized netlist of the level that holds it, and each
-level closes with a few picoseconds to spare, so either fix needs a closure round of its own.
-It is left for the next change to the partition's RTL, which the return-collision defect
-(Known Misses, section 1) needs too.
+level closes with a few picoseconds to spare, so each fix needs a closure round of its own. The
+third trial went into the RTL with the defect's fix and was taken out again, so the RTL stays
+that of run 17. Its next round needs a top-level case that catches one more of the top's
+mutants and a partition clock tree that brings the skew back under 100 ps (Run 19: trial of a
+partition revision, section 5).

@@ -185,7 +185,27 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 119,641 placed cells
 
+   * - 19 trial of a partition revision
+     - lf_engine
+     - sign-off, release bars (trial, not kept)
+     - +3.7 (flow +3.9)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 114,790 placed cells
+   * - 19 trial of a partition revision
+     - broom_lf
+     - ECO (trial, not kept)
+     - flow +0.7
+     - 0
+     - +12.9 (FF, flow)
+     - 0
+     - 0
+     - 117,762 placed cells
+
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
 routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png``, drawn from run 17's
 DEFs, which run 18 rebuilt byte for byte. The trials of run 18 on the unused last-beat flag
-reached global route and detailed route and are described in its record.
+reached global route and detailed route and are described in its record. Run 19's layouts
+belong to a revision that was taken out again, so the pictures stay those of run 17.

@@ -39,7 +39,10 @@ levels. Every step passed, as listed below.
 | `make handoff`, `make handoff-check` | PASS | 27 views, 17 read back |
 
 The layouts of run 18 are byte for byte those of run 17, and every figure repeats. CI passed at
-the same commit (16 steps, 994 s on four cores per sign-off run, with an empty HOME).
+the same commit (16 steps, 994 s on four cores per sign-off run, with an empty HOME), and again
+on the same design on the tree of commit 8fb1775 (16 steps, 26 minutes beside other runs).
+From commit 855a064, whose files 8fb1775 restores, the partition's flow again gave setup +4.87
+ps at SS and the top's global route -7.82 ps, the figures of run 17.
 
 What is closed: both levels are signed off at the release bars, the planned sizes and the die
 areas meet the limits set at RTL freeze, and the hand-off views, their read-back, the trunk
@@ -50,14 +53,19 @@ What is open:
 - A partition defect found by the partition bench: a late, paced west strip and a returned
   strip reaching one buffer together overflow the return's arrival queue. It is listed as a
   known miss (`tests/known_misses.rst`). No top-level run has shown it, and a probe of every
-  top-level run found the queue at 2 entries of 3 at most. Its fix is a change to the
-  partition's RTL.
-- The partitions' `pixel_out_last` output is left open by the top. Removing it or using it
-  moved the synthesized netlist and lost timing closure in both trials, so it waits for that
-  same RTL change (Broom-LF Design Review, section 4).
-- Three partition mutants survive with written arguments and no assertion in the RTL, and the
-  top's reset sweep and the partition bench count outside a release only
-  (`runs/18_clean_signoff.rst`, section 6).
+  top-level run found the queue at 2 entries of 3 at most. Run 19 laid out a fix (the west
+  strip steers round the returned strip's bank) with the removal of `pixel_out_last` and
+  assertions on the surviving mutants as one revision. Both levels met timing, and the
+  partition's sign-off failed only its record of the power figure, but the top's mutant check
+  caught 25 of 30 where 26 are needed, on the new steering path that no top-level input
+  reaches, and the flat clock skew came to 135.5 ps at SS against 100. The revision was taken out again and is kept in the
+  history (`runs/19_partition_revision.rst`).
+- The partitions' `pixel_out_last` output is left open by the top. Three trials of removing
+  or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
+  section 4).
+- Three partition mutants survive with written arguments. Run 19's trial showed an assertion
+  failing on each, but those assertions went out with the revision. The top's reset sweep and
+  the partition bench count outside a release only (`runs/18_clean_signoff.rst`, section 6).
 - The thinnest margins are the top's setup at SS (+4.9 ps), the top's drop (0.96% of its 1%
   share) and the partition's hold at FF (+8.2 ps).
 - Both levels are far above the requirements' cell estimates. The planned sizes were corrected
