@@ -58,8 +58,8 @@ What is open:
   assertions on the surviving mutants as one revision. Both levels met timing, and the
   partition's sign-off failed only its record of the power figure, but the top's mutant check
   caught 25 of 30 where 26 are needed, on the new steering path that no top-level input
-  reaches, and the flat clock skew came to 135.5 ps at SS against 100. The revision was taken out again and is kept in the
-  history (`runs/19_partition_revision.rst`).
+  reaches, and the flat clock skew came to 135.5 ps at SS against 100. The revision was taken
+  out again and is kept in the history (`runs/19_partition_revision.rst`).
 - The partitions' `pixel_out_last` output is left open by the top. Three trials of removing
   or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
   section 4).
