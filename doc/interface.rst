@@ -602,7 +602,7 @@ checks the beat counts. The runs are listed below.
      - All transform and block sizes, skip, reference and segment mix.
 
 Five further runs take up cases of the second design review (Broom-LF Design Review, section
-3). Sign-off runs them as a second bench of the same top.
+3), and ``level_steps`` follows them. Sign-off runs them as a second bench of the same top.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +629,10 @@ Five further runs take up cases of the second design review (Broom-LF Design Rev
      - Both reset pins falling a quarter period after a clock edge with valid held high.
        Checks the latencies of section 6 and a beat offered in the first cycle after each
        release.
+   * - level_steps
+     - Two 192 x 64 frames of 4x4 checks at levels with bit 1 set, whose steps each level
+       filters and the same level without bit 1 does not, so bit 1 of each edge level decides
+       the output.
 
 Every run checks that ``pixel_in_ready`` changes only at a rising edge of ``core_clk`` and
 ``mode_info_ready`` only at a rising edge of ``entropy_clk``.

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from av1_loop_filter import FilterConfig, Record  # noqa: E402
+from av1_loop_filter import FilterConfig, Record, filter_edge  # noqa: E402
 import broom_lf_model as model  # noqa: E402
 
 DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -641,6 +641,80 @@ def case_skip_edges(folder):
     return write_ordinary(folder, frames, mode_info, ["paired", "paired"])
 
 
+# Superblocks go to the engines in turn, counted across frames from a core reset
+ENGINES = 4
+
+
+def level_step(level):
+    """Middle of the range of steps between two flat sides that the 4-tap
+    filter changes at level and leaves alone with bit 1 of level cleared."""
+    lower = level & ~2
+    steps = []
+    for rise in range(1, 400):
+        taps = [500] * 7 + [500 + rise] * 7
+        if filter_edge(taps, 1, False, level, 0) != filter_edge(taps, 1, False, lower, 0):
+            steps.append(rise)
+    if not steps:
+        raise AssertionError("level_steps: no step tells level %d from %d" % (level, lower))
+    return steps[len(steps) // 2]
+
+
+def fill_checks(frame, rng, levels, base=400):
+    """4x4 checks whose vertical and horizontal steps each suit their level."""
+    for index, plane in enumerate(frame.planes):
+        rise_x = level_step(levels[0 if index == 0 else index + 1])
+        rise_y = level_step(levels[1 if index == 0 else index + 1])
+        for y, row in enumerate(plane):
+            for x in range(len(row)):
+                row[x] = base + rise_x * (x // 4 % 2) + rise_y * (y // 4 % 2) + rng.randint(-1, 1)
+
+
+def clear_level_bit(results, engine, lane, bit):
+    """Edges of one engine's superblocks with one level bit cleared in one
+    lane of the even edge beats, filtered again."""
+    beats = []
+    number = 0
+    for result in results:
+        frame = result.frame
+        edges = [[[list(row) for row in grid] for grid in plane] for plane in result.edges]
+        for sy in range(frame.rows):
+            for sx in range(frame.columns):
+                if number % ENGINES == engine:
+                    for plane in range(3):
+                        blocks = model.PLANE_BLOCKS[plane]
+                        for direction in range(2):
+                            grid = edges[plane][direction]
+                            for i in range(blocks * blocks):
+                                if i // 8 % 2 == 0 and i % 8 == lane:
+                                    row = blocks * sy + i // blocks
+                                    col = blocks * sx + i % blocks
+                                    grid[row][col] &= ~(1 << bit)
+                number += 1
+        beats += model.pixel_out_beats(model.filter_frame(frame, result.info, edges))
+    return beats
+
+
+def case_level_steps(folder):
+    """Two frames three superblocks wide, so superblocks 1 and 5 reach the
+    second engine, with levels that have bit 1 set and steps at every 4x4
+    edge that those levels filter and the levels without bit 1 do not."""
+    rng = random.Random(1019)
+    frames = []
+    mode_info = []
+    for k, levels in enumerate(([6, 10, 14, 38], [38, 14, 10, 6])):
+        frame = model.Frame(6 + k, 24, 8)
+        fill_checks(frame, rng, levels)
+        config = FilterConfig(number=frame.number, width8=24, height8=8, levels=levels)
+        mode_info += frame_mode_info(frame, config, lambda sx, sy: all_4x4_records(rng))
+        frames.append(frame)
+    results = run_checked(frames, mode_info, ["paired", "paired"])
+
+    # Level bit 1 of lane 3 in the even beats of engine 1 must show at the output
+    if clear_level_bit(results, 1, 3, 1) == all_out(results):
+        raise AssertionError("level_steps: engine 1 lane 3 level bit 1 changes no output")
+    return write_ordinary(folder, frames, mode_info, ["paired", "paired"])
+
+
 def case_late_packet(folder):
     """A packet sent only after its frame's first beat waits at the port, then a
     frame whose packet is lost, closed by a packet of size 0, and a frame whose
@@ -836,6 +910,7 @@ CASES = {
     "reset_lost_packet": case_reset_lost_packet,
     "reset_timing": case_reset_timing,
     "reset_sweep": case_reset_sweep,
+    "level_steps": case_level_steps,
 }
 
 

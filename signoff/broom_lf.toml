@@ -74,12 +74,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # The design's twelve runs, and the runs of the second design review as a
 # second bench of the same top. The design's bench is full, so reset_sweep
-# stands here too.
+# and level_steps stand here too.
 [[extra_bench]]
 top      = "broom_lf_tb"
 files    = ["tb/broom_lf_tb.sv"]
 plusargs = ["+test=column_order", "+test=late_packet", "+test=skip_edges", "+test=reset_lost_packet",
-            "+test=reset_timing", "+test=reset_sweep"]
+            "+test=reset_timing", "+test=reset_sweep", "+test=level_steps"]
 
 # ============================================================================
 # Crossings
