@@ -150,10 +150,11 @@ and at the top every west strip comes at one beat every 7 to 9 cycles (the top-l
 Known Misses, section 1.5), so no top-level input reaches it. The partition bench reaches it
 in ``return_collision``, but a release counts only the design's own bench. The other four are
 release 1.0's survivors: the same check on release 1.0's design (the tree of commit 8fb1775,
-with both benches) caught 26 of 30, missing mutants 1, 7, 8 and 9, and 18 of 20. Mutant 8 looks
-reachable: bit 25 is bit 1 of a level
-byte, and a case whose pixel steps lie between the thresholds of two levels that differ in
-that bit would show it.
+with both benches) caught 26 of 30, missing mutants 1, 7, 8 and 9, and 18 of 20. Bit 25 of
+mutant 8 is bit 1 of a level byte. The case ``level_steps``, added after the trial as a second
+bench run, has steps that each level filters and the same level without bit 1 does not, and it
+fails when that bit is cleared in every slot of ``u_engine1``'s loader, but the top's mutant
+check still counts mutant 8 as a survivor with it in place (26 of 30 with both benches).
 
 4.2 Clock skew across the hierarchy
 -----------------------------------
@@ -193,6 +194,6 @@ kept.
 
 The revision is commits 7d55a24 (function), 391c03d (assertions), 5bd04a7 and 77599a3 (layout
 settings), which 8fb1775 reverts. Its next round needs a top-level case that catches one more
-of the top's mutants (mutant 8 first), a partition clock tree whose registers spread no more
+of the top's mutants, a partition clock tree whose registers spread no more
 than in run 18, and the top's clock balance and ``u_engine3`` delay set again against it; then
 a clean run.
