@@ -40,7 +40,9 @@ levels. Every step passed, as listed below.
 
 The layouts of run 18 are byte for byte those of run 17, and every figure repeats. CI passed at
 the same commit (16 steps, 994 s on four cores per sign-off run, with an empty HOME), and again
-on the same design on the tree of commit 8fb1775 (16 steps, 26 minutes beside other runs).
+on the same design on the tree of commit 8fb1775 (16 steps, 26 minutes beside other runs) and
+at commit 9f27e7b, which adds the case `level_steps` to the second bench (16 steps, 17
+minutes).
 From commit 855a064, whose files 8fb1775 restores, the partition's flow again gave setup +4.87
 ps at SS and the top's global route -7.82 ps, the figures of run 17.
 
