@@ -142,6 +142,7 @@ test_lane() {
     step unit_lf_engine unit_lf_engine &
     wait
     step known_misses bash tests/known_misses.sh
+    step survivor_assertions bash tests/survivor_assertions.sh
 }
 
 signoff_lane() {
@@ -161,8 +162,8 @@ wait
 # ----------------------------------------------------------------------------
 
 steps="model_self_test cases_unchanged unit_lf_filter unit_line_buffer unit_mode_info_path unit_lf_engine
-       known_misses signoff_lf_engine signoff_broom_lf place flow_sanity equivalence early_lf_engine floorplan
-       synth_broom_lf early_broom_lf"
+       known_misses survivor_assertions signoff_lf_engine signoff_broom_lf place flow_sanity equivalence early_lf_engine
+       floorplan synth_broom_lf early_broom_lf"
 passed=0
 failed=0
 for name in $steps; do

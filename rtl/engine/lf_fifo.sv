@@ -61,20 +61,50 @@ module lf_fifo #(
     end
   end
 
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
   // One clock gate a slot in place of a hold multiplexer a bit
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic             slot_enable;
     logic             slot_clk;
     logic [WIDTH-1:0] slot;
 
+    assign slot_enable = (to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset;
+
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      ((to_slot && (write_pointer == ADDRESS_BITS'(k))) || reset),
+      .enable      (slot_enable),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       slot <= push_data;
+    end
+
+    // A slot takes data only in a cycle that pushes into it. A slot enabled in another
+    // cycle holds no entry unless the FIFO is full, so the outputs may never show it;
+    // this check sees such an enable in any cycle.
+    always_ff @(posedge clk) begin
+      if (assertions_armed && !reset) begin
+        assert (!slot_enable || (push && !to_head && (write_pointer == ADDRESS_BITS'(k))));
+      end
     end
 
     assign slots[k] = slot;
@@ -92,24 +122,6 @@ module lf_fifo #(
 
   always_ff @(posedge head_clk) begin
     head <= to_head ? push_data : slots[read_pointer];
-  end
-
-  // Assertions judge the design only after a reset of at least eight cycles, as the
-  // interface requires. From a random start state the reset pipeline can pass a short
-  // pulse before the real reset arrives, which leaves the logic half reset. The count
-  // and the flag start clear in simulation; synthesis drops them with the assertions.
-  logic [3:0] reset_cycles     = 4'd0;
-  logic       assertions_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (reset_cycles == 4'd8) begin
-      assertions_armed <= 1'b1;
-    end
   end
 
   // No push into a full FIFO

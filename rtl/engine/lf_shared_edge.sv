@@ -363,4 +363,36 @@ module lf_shared_edge
 
   assign done = rows_written[7] && (beats_returned == 7'd96);
 
+  // Assertions judge the design only after a reset of at least eight cycles, as the
+  // interface requires. From a random start state the reset pipeline can pass a short
+  // pulse before the real reset arrives, which leaves the logic half reset. The count
+  // and the flag start clear in simulation; synthesis drops them with the assertions.
+  logic [3:0] reset_cycles     = 4'd0;
+  logic       assertions_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      assertions_armed <= 1'b1;
+    end
+  end
+
+  // The returned-beat count moves only on a send. A count that moved between sends would
+  // reach 96 only after the last send, so done and the outputs may never show it; this
+  // check sees it in the first cycle without a send.
+  logic [6:0] beats_returned_before = '0;
+  logic       beats_held            = 1'b0;
+
+  always_ff @(posedge clk) begin
+    beats_returned_before <= beats_returned;
+    beats_held            <= !(reset || start) && !send;
+    if (assertions_armed && !reset && beats_held) begin
+      assert (beats_returned == beats_returned_before);
+    end
+  end
+
 endmodule
