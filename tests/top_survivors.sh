@@ -1,0 +1,228 @@
+#!/bin/bash
+# ============================================================================
+# top_survivors.sh
+# Proofs and a bench watch on the top's survivors
+# ============================================================================
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+root=$PWD
+out=build/checks/top_survivors
+rm -rf "$out"
+mkdir -p "$out"
+failed=0
+
+# ----------------------------------------------------------------------------
+# Mutant copies
+# ----------------------------------------------------------------------------
+
+# $1 source, $2 copy, $3 module name of the copy, $4 text, $5 its replacement.
+# The text must occur exactly once, so a changed source stops the check.
+mutate() {
+    python3 -B - "$@" <<'EOF'
+import re
+import sys
+
+source, copy, name, text, replacement = sys.argv[1:]
+code = open(source).read()
+if code.count(text) != 1:
+    sys.exit("%s: the mutated text occurs %d times" % (source, code.count(text)))
+code = code.replace(text, replacement)
+code = re.sub(r"^module \w+", "module " + name, code, count=1, flags=re.M)
+open(copy, "w").write(code)
+EOF
+}
+
+hold_text='          update_index <= 3'"'"'(i);
+        end
+      end
+    end'
+
+mutate rtl/top/line_column_state.sv "$out/line_column_state_mutant.sv" line_column_state_mutant \
+    "$hold_text" "$hold_text else begin
+      update_index <= update_index ^ 3'b010;
+    end" || exit 1
+
+# The control inverts the same bit where it is loaded, which the outputs show
+mkdir -p "$out/control"
+mutate rtl/top/line_column_state.sv "$out/control/line_column_state_mutant.sv" line_column_state_mutant \
+    "update_index <= 3'(i);" "update_index <= 3'(i) ^ 3'b010;" || exit 1
+
+# ----------------------------------------------------------------------------
+# Property proofs
+# ----------------------------------------------------------------------------
+
+# Mutants 1 and 7 are equivalent only on the states that the logic around
+# them reaches, and the equivalence check of their mutant copies found no
+# relation within its budget (400 s for lf_vertical, 300 s for the decoder
+# with the FIFO head). Their proofs are property proofs in SymbiYosys.
+#
+# $1 run name, $2 verdict it must reach (PASS or FAIL), $3 harness top, $4 mode
+# and depth, $5 extra read_slang options, then the files. The RTL's own
+# assertions need invariants of their own under free inputs, so only the
+# harness's checks are kept.
+prove() {
+    local name=$1 verdict=$2 top=$3 mode=$4 options=$5
+    shift 5
+    local harness
+    harness=$(basename "${@: -1}")
+    local list="" file
+    for file in "$@"; do
+        list+="$root/$file"$'\n'
+    done
+    cat > "$out/$name.sby" <<EOF
+[options]
+mode ${mode% *}
+depth ${mode#* }
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang $options --top $top $(for file in "$@"; do printf '%s ' "$(basename "$file")"; done)
+hierarchy -top $top
+proc
+flatten
+chformal -remove t:\$check a:src=$harness:* %d
+memory_map
+prep -top $top
+
+[files]
+$list
+EOF
+    local start=$SECONDS
+    timeout 1200 sby -f "$out/$name.sby" > "$out/$name.log" 2>&1
+    local result
+    result=$(grep -o 'DONE ([A-Z]*' "$out/$name.log" | tail -1 | sed 's/DONE (//')
+    if [ "$verdict" = PASS ] && [ "$result" = PASS ]; then
+        echo "  $name: proved ($((SECONDS - start)) s)"
+    elif [ "$verdict" = FAIL ] && [ "$result" = FAIL ]; then
+        echo "  $name: failed as it must ($((SECONDS - start)) s)"
+    else
+        echo "  $name: ${result:-no verdict}, $verdict needed, see $out/$name.log"
+        failed=1
+    fi
+}
+
+vertical_files="rtl/broom_lf_pkg.sv rtl/engine/lf_engine_pkg.sv rtl/engine/lf_fifo.sv
+    tests/survivors/clock_gate_open.sv rtl/engine/lf_filter_limits.sv rtl/engine/lf_filter_wide.sv
+    rtl/engine/lf_filter.sv rtl/engine/lf_vertical.sv tests/survivors/vertical_operations.sv"
+head_files="rtl/broom_lf_pkg.sv rtl/top/packet_decoder.sv tests/survivors/stale_head.sv"
+
+echo "Mutant 1, u_engine1.u_vertical.merge[65] stuck at 1:"
+# shellcheck disable=SC2086
+prove vertical_operations PASS vertical_operations "prove 6" "" $vertical_files
+# shellcheck disable=SC2086
+prove vertical_operations_control FAIL vertical_operations "bmc 40" "-D CONTROL" $vertical_files
+
+echo "Mutant 7, head_valid stuck at 1 in the delta_lf enable:"
+# shellcheck disable=SC2086
+prove stale_head PASS stale_head "prove 4" "" $head_files
+# shellcheck disable=SC2086
+prove stale_head_control FAIL stale_head "bmc 40" "-D CONTROL" $head_files
+
+# ----------------------------------------------------------------------------
+# Equivalence of the column state
+# ----------------------------------------------------------------------------
+
+# $1 run name, $2 exit status it must reach (0 equivalent, 1 not), $3 mutant copy
+compare() {
+    local name=$1 expected=$2 copy=$3
+    local start=$SECONDS verdict status
+    verdict=$(tools/mutant_equivalence.sh "$out/$name" line_column_state line_column_state_mutant reset 2 \
+        rtl/top/line_column_state.sv -- "$copy")
+    status=$?
+    if [ $status = "$expected" ]; then
+        echo "  $name: ${verdict%% *} as it must be ($((SECONDS - start)) s)"
+    else
+        echo "  $name: ${verdict:-exit $status}, see $out/$name"
+        failed=1
+    fi
+}
+
+echo "Mutant 9, update_index[1] inverted at its hold input:"
+compare column_state 0 "$out/line_column_state_mutant.sv"
+compare column_state_control 1 "$out/control/line_column_state_mutant.sv"
+
+# ----------------------------------------------------------------------------
+# Edge-word pool in the top bench
+# ----------------------------------------------------------------------------
+
+echo "Mutant 8, bit 25 of u_engine1.u_loader.slot_data[1] stuck at 0:"
+
+runs=$(python3 -B - <<'EOF'
+import json
+import tomllib
+
+design = json.load(open("design.json"))
+with open("signoff/broom_lf.toml", "rb") as handle:
+    signoff = tomllib.load(handle)
+plusargs = list(design["bench"]["plusargs"])
+for bench in signoff.get("extra_bench", []):
+    plusargs += bench["plusargs"]
+print(" ".join(argument.split("=", 1)[1] for argument in plusargs))
+EOF
+) || { echo "  cannot read the bench runs"; exit 1; }
+
+sources=$(python3 -B -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+
+# shellcheck disable=SC2086
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module broom_lf_tb -Mdir "$out/bench" \
+    $sources tb/models/*.sv tests/unit/asap7_cell_models.sv tb/broom_lf_tb.sv \
+    tests/survivors/loader_pool_monitor.sv > "$out/bench.log" 2>&1 \
+    || { grep -m5 '%Error' "$out/bench.log"; echo "  the bench did not build, see $out/bench.log"; exit 1; }
+
+failed_runs=0
+for run in $runs; do
+    log=$out/pool_$run.log
+    timeout 600 "$out/bench/Vbroom_lf_tb" +test="$run" > "$log" 2>&1 < /dev/null
+    status=$?
+    if grep -q '^POOL FAIL' "$log"; then
+        echo "  $run: $(grep -m1 '^POOL FAIL' "$log")"
+        failed_runs=$((failed_runs + 1))
+    elif [ $status != 0 ] || ! grep -q '^BENCH PASS' "$log"; then
+        echo "  $run: the run failed, see $log"
+        failed_runs=$((failed_runs + 1))
+    fi
+done
+
+# Longest wait of a pool word, shortest gap between words with levels. A
+# stopped run prints no figures, so they are summed only when all passed.
+if [ $failed_runs != 0 ]; then
+    failed=1
+else
+    summary=$(cat "$out"/pool_*.log | python3 -B -c '
+import re
+import sys
+
+wait, gap, words, later = 0, None, 0, 0
+for line in sys.stdin:
+    found = re.search(r"longest wait (\d+) cycles, shortest gap between words with levels (-?\d+) cycles, "
+                      r"(\d+) such words, (\d+) words in later slots", line)
+    if found:
+        wait = max(wait, int(found.group(1)))
+        if int(found.group(2)) > 0:
+            gap = int(found.group(2)) if gap is None else min(gap, int(found.group(2)))
+        words += int(found.group(3))
+        later += int(found.group(4))
+print(wait, gap if gap is not None else 0, words, later)
+')
+    read -r longest shortest level_words later_words <<< "$summary"
+    if [ "${level_words:-0}" -eq 0 ]; then
+        echo "  no edge word with levels reached a loader"
+        failed=1
+    else
+        echo "  $(wc -w <<< "$runs") runs: $level_words words with levels, all in slot 0, and $later_words" \
+             "without levels in later slots. A word waited $longest cycles at most, and words with levels" \
+             "came $shortest cycles apart at least."
+    fi
+fi
+
+if [ $failed = 0 ]; then
+    echo "Top survivors: PASS"
+else
+    echo "Top survivors: FAIL"
+fi
+exit $failed
