@@ -119,6 +119,7 @@ lives in `tools/`.
 | `make trunk-report` | the clock trunk report of each level from its final database |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` at each level and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `bash tests/known_misses.sh` | shows that each known miss still fails as listed (part of `make ci`) |
+| `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches three of the top's four surviving mutants, and watches the edge-word pool of the fourth in every top-level run (`tests/top_survivors.rst`) |
 | `make cases` | regenerates the bench cases from the reference model |
 
 The repository holds the RTL (`rtl/`), the testbench (`tb/`), the reference model (`model/`), test
