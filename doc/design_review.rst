@@ -249,11 +249,19 @@ defect, as one revision            and +0.7 ps at SS), and the partition's sign-
                                    draw took in the new steering path of the west arrivals,
                                    which the top's inputs never reach. The flat clock skew at SS
                                    came to 135.5 ps against 100 (run 19).
+The same revision, second round    The partition's tree built by skew alone, its strip input
+                                   registers guided to their pins and its macro taps stopped
+                                   below the clock port: registers within 69 ps at SS, and the
+                                   partition's sign-off slack and electrical checks passed. The
+                                   top's mutant check still can't pass, since the four survivors
+                                   of release 1.0 are out of reach of the top's pins as well
+                                   (run 20).
 =================================  ===============================================================
 
 A one-bit change moves the whole synthesized netlist of the level that holds it, and each
 level closes with a few picoseconds to spare, so each fix needs a closure round of its own. The
 third trial went into the RTL with the defect's fix and was taken out again, so the RTL stays
-that of run 17. Its next round needs a top-level case that catches one more of the top's
-mutants and a partition clock tree that brings the skew back under 100 ps (Run 19: trial of a
-partition revision, section 5).
+that of run 17, with the survivors' assertions that synthesis drops. No top-level case can
+catch one more of the top's mutants, because none of its survivors is reachable (Top
+Survivors, section 1), so the revision as drawn can't meet the top's mutant bar (Run 20,
+section 3.3).

@@ -203,9 +203,19 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 117,762 placed cells
+   * - 20 second round of the partition revision
+     - lf_engine
+     - GDS (trial, not kept)
+     - flow +1.65 (sign-off slack passed)
+     - 0
+     - +8.6 (FF, flow)
+     - 0 edges short
+     - 0
+     - 56% utilization
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
 routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png``, drawn from run 17's
 DEFs, which run 18 rebuilt byte for byte. The trials of run 18 on the unused last-beat flag
-reached global route and detailed route and are described in its record. Run 19's layouts
-belong to a revision that was taken out again, so the pictures stay those of run 17.
+reached global route and detailed route and are described in its record. Run 19's and run
+20's layouts belong to a revision that is not on the main line, so the pictures stay those of
+run 17.

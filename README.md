@@ -61,13 +61,20 @@ What is open:
   partition's sign-off failed only its record of the power figure, but the top's mutant check
   caught 25 of 30 where 26 are needed, on the new steering path that no top-level input
   reaches, and the flat clock skew came to 135.5 ps at SS against 100. The revision was taken
-  out again and is kept in the history (`runs/19_partition_revision.rst`).
+  out again and is kept in the history (`runs/19_partition_revision.rst`). A second round on the
+  branch `partition-revision` (run 20) built the partition's tree by skew alone, guided its strip
+  input registers to their pins and stopped a macro tap below the clock port. The partition's
+  registers then spread 69 ps at SS and its sign-off slack and electrical checks passed, but the
+  top's mutant check can't pass with the revision: its new logic and the four survivors of
+  release 1.0 are all out of reach of the top's pins, which leaves 25 of 30 against 26
+  (`runs/20_revision_second_round.rst`).
 - The partitions' `pixel_out_last` output is left open by the top. Three trials of removing
   or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
   section 4).
-- Three partition mutants survive with written arguments. Run 19's trial showed an assertion
-  failing on each, but those assertions went out with the revision. The top's reset sweep and
-  the partition bench count outside a release only (`runs/18_clean_signoff.rst`, section 6).
+- Three partition mutants survive with written arguments, and an assertion in the RTL fails on
+  each (`tests/survivors.rst`). The top's four survivors are proved or argued out of reach of
+  the top's pins (`tests/top_survivors.rst`). The top's reset sweep and the partition bench
+  count outside a release only (`runs/18_clean_signoff.rst`, section 6).
 - The thinnest margins are the top's setup at SS (+4.9 ps), the top's drop (0.96% of its 1%
   share) and the partition's hold at FF (+8.2 ps).
 - Both levels are far above the requirements' cell estimates. The planned sizes were corrected
@@ -119,6 +126,7 @@ lives in `tools/`.
 | `make trunk-report` | the clock trunk report of each level from its final database |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` at each level and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `bash tests/known_misses.sh` | shows that each known miss still fails as listed (part of `make ci`) |
+| `bash tests/survivor_assertions.sh` | shows that each surviving partition mutant stops on its assertion (part of `make ci`) |
 | `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches three of the top's four surviving mutants, and watches the edge-word pool of the fourth in every top-level run (`tests/top_survivors.rst`) |
 | `make cases` | regenerates the bench cases from the reference model |
 
