@@ -11,6 +11,7 @@
     "rtl/lib/sram_256x64.sv",
     "rtl/lib/sram_port.sv",
     "rtl/engine/lf_engine_pkg.sv",
+    "rtl/engine/lf_assertion_arm.sv",
     "rtl/engine/lf_banks.sv",
     "rtl/engine/lf_fifo.sv",
     "rtl/engine/lf_filter.sv",

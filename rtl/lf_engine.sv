@@ -547,23 +547,14 @@ module lf_engine
   assign west_idle   = west_beat == '0;
   assign west_parked = (west_beat == 7'd96) && !west_not_empty;
 
-  // Assertions judge the design only after a reset of at least eight cycles, as the
-  // interface requires. From a random start state the reset pipeline can pass a short
-  // pulse before the real reset arrives, which leaves the logic half reset. The count
-  // and the flag start clear in simulation; synthesis drops them with the assertions.
-  logic [3:0] reset_cycles     = 4'd0;
-  logic       assertions_armed = 1'b0;
+  // Assertions wait for a full reset
+  logic assertions_armed;
 
-  always_ff @(posedge core_clk) begin
-    if (!reset) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (reset_cycles == 4'd8) begin
-      assertions_armed <= 1'b1;
-    end
-  end
+  lf_assertion_arm u_assertion_arm (
+    .clk   (core_clk),
+    .reset (reset),
+    .armed (assertions_armed)
+  );
 
   // A strip comes only after ready, so never ahead of its superblock's load
   always_ff @(posedge core_clk) begin

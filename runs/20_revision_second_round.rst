@@ -6,10 +6,11 @@ Run 20: survivors' assertions, top survivors, and a second revision round
 =======================
 
 The three partition survivors (Survivors, section 2) now have their assertions in the RTL of
-release 1.0. The FIFO's arming counter moved ahead of the slots that use it, and the shared edge
-and the strip return each arm their own, as the other units do. Synthesis drops the assertions,
-and the partition's synthesized netlist is byte for byte that of release 1.0 (``cmp`` against the
-netlist of the build from commit 855a064), so the layouts and sign-off figures of run 18 stand.
+release 1.0. The arming counter that four units repeated is one module, ``lf_assertion_arm``,
+which the shared edge and the strip return use as well. Synthesis drops the assertions and the
+module, and both levels' synthesized netlists are byte for byte those of release 1.0 (``cmp``
+against the netlists of the build from commit 855a064), so the layouts and sign-off figures of
+run 18 stand.
 
 ``tests/survivor_assertions.sh`` printed the lines below and exited with 0. With the
 assertion in ``lf_return.sv`` taken out of a copy, the script printed ``Survivor assertion
@@ -18,15 +19,15 @@ read_count: FAIL, the mutant was not stopped by its assertion: no failure`` and 
 ::
 
     Survivor assertion baseline: PASS, the sources as written pass +test=stream
-    Survivor assertion beat_count: PASS, lf_shared_edge.sv:396: Assertion failed in
+    Survivor assertion beat_count: PASS, lf_shared_edge.sv:387: Assertion failed in
       lf_engine_pins_tb.dut.u_shared_edge
-    Survivor assertion slot_enable: PASS, lf_fifo.sv:106: Assertion failed in
+    Survivor assertion slot_enable: PASS, lf_fifo.sv:97: Assertion failed in
       lf_engine_pins_tb.dut.u_vertical.u_writebacks.g_slot[1]
-    Survivor assertion read_count: PASS, lf_return.sv:196: Assertion failed in
+    Survivor assertion read_count: PASS, lf_return.sv:187: Assertion failed in
       lf_engine_pins_tb.dut.u_return
 
 The known miss ``return_collision`` still stops on the FIFO's overflow assertion, now at
-``lf_fifo.sv:130``, at cycle 13627 (``tests/known_misses.sh``: reproduced).
+``lf_fifo.sv:121``, at cycle 13627 (``tests/known_misses.sh``: reproduced).
 
 2 Top survivors
 ===============

@@ -105,7 +105,7 @@ EOF
     fi
 }
 
-vertical_files="rtl/broom_lf_pkg.sv rtl/engine/lf_engine_pkg.sv rtl/engine/lf_fifo.sv
+vertical_files="rtl/broom_lf_pkg.sv rtl/engine/lf_engine_pkg.sv rtl/engine/lf_assertion_arm.sv rtl/engine/lf_fifo.sv
     tests/survivors/clock_gate_open.sv rtl/engine/lf_filter_limits.sv rtl/engine/lf_filter_wide.sv
     rtl/engine/lf_filter.sv rtl/engine/lf_vertical.sv tests/survivors/vertical_operations.sv"
 head_files="rtl/broom_lf_pkg.sv rtl/top/packet_decoder.sv tests/survivors/stale_head.sv"

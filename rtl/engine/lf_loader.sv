@@ -209,23 +209,14 @@ module lf_loader
   assign edges_done = (edge_beat == 7'd97) && (slot_valid == '0);
   assign idle       = (pixel_beat == '0) && (edge_beat == '0);
 
-  // Assertions judge the design only after a reset of at least eight cycles, as the
-  // interface requires. From a random start state the reset pipeline can pass a short
-  // pulse before the real reset arrives, which leaves the logic half reset. The count
-  // and the flag start clear in simulation; synthesis drops them with the assertions.
-  logic [3:0] reset_cycles     = 4'd0;
-  logic       assertions_armed = 1'b0;
+  // Assertions wait for a full reset
+  logic assertions_armed;
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (reset_cycles == 4'd8) begin
-      assertions_armed <= 1'b1;
-    end
-  end
+  lf_assertion_arm u_assertion_arm (
+    .clk   (clk),
+    .reset (reset),
+    .armed (assertions_armed)
+  );
 
   // Beats come only while loading, every pixel word is taken at once, and the pool
   // has room for every edge word

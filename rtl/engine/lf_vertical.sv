@@ -262,23 +262,14 @@ module lf_vertical
 
   logic look_last;
 
-  // Assertions judge the design only after a reset of at least eight cycles, as the
-  // interface requires. From a random start state the reset pipeline can pass a short
-  // pulse before the real reset arrives, which leaves the logic half reset. The count
-  // and the flag start clear in simulation; synthesis drops them with the assertions.
-  logic [3:0] reset_cycles     = 4'd0;
-  logic       assertions_armed = 1'b0;
+  // Assertions wait for a full reset
+  logic assertions_armed;
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      reset_cycles <= 4'd0;
-    end else if (reset_cycles != 4'd8) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-    if (reset_cycles == 4'd8) begin
-      assertions_armed <= 1'b1;
-    end
-  end
+  lf_assertion_arm u_assertion_arm (
+    .clk   (clk),
+    .reset (reset),
+    .armed (assertions_armed)
+  );
 
   // The lookahead agrees with the row being issued
   always_ff @(posedge clk) begin
