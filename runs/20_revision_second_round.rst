@@ -53,7 +53,8 @@ The revision of run 19 (the west strip steers round the returned strip's bank, `
 removed) was laid out again on a branch of its own, ``partition-revision``, against the bars it
 had missed. Each trial below was built with one change from the one before, on eight threads.
 Partition sign-off figures are from ``signoff run signoff/lf_engine.toml --only
-slack,electrical,clocks`` on four threads, about 19 minutes.
+slack,electrical,clocks`` on four threads: slack and electrical took about 19 minutes, and the
+clock checks had not ended after 40 more and were stopped, so they are not judged here.
 
 =====  ==================================================  ==========================================
 Trial  Change                                              Result
@@ -114,9 +115,22 @@ on its branch and stays out of the main line. Its layout settings (the tree by s
 pin guides and the tap's stop) answer the partition's clock spread, which is what flat timing
 needs.
 
-4 Not run
-=========
+4 Function groups with the assertions
+=====================================
 
-No ``make signoff`` was run in this round, since the design and the layouts on the main line are
-those of run 18. CI on the landing commit ran the function groups of both levels with the
-assertions in place.
+CI on commit fc955f9 passed all 17 steps in 26 minutes (six cores for each sign-off run, beside
+a layout run, with an empty HOME). Its function groups ran both benches of each level with the
+assertions in place. Naming the slot enable of ``lf_fifo`` for its assertion added a point to
+the draw, so the control draws of both levels moved (Survivors, section 2). The figures are
+listed below.
+
+==========  ===============================  ===============================  ======================
+Level       All modules, own bench           Control, own bench               Survivors, both benches
+==========  ===============================  ===============================  ======================
+lf_engine   28 of 30 (run 18: 28)            17 of 20 (run 18: 16)            0, 101
+broom_lf    26 of 30 (run 18: 26)            17 of 20 (run 18: 18)            1, 7, 8, 9; 92, 94, 97
+==========  ===============================  ===============================  ======================
+
+The top's new control survivor 92 is slot 0 of ``u_engine1``'s shared-edge return queue with its
+enable stuck at 0 (Top Survivors). Survivors 94 and 97 are release 1.0's control survivors 93 and
+96 under new numbers. The bars are 26 of 30 and 14 of 20 at each level.
