@@ -146,10 +146,10 @@ compare column_state 0 "$out/line_column_state_mutant.sv"
 compare column_state_control 1 "$out/control/line_column_state_mutant.sv"
 
 # ----------------------------------------------------------------------------
-# Edge-word pool in the top bench
+# Edge-word pool and return queue in the top bench
 # ----------------------------------------------------------------------------
 
-echo "Mutant 8, bit 25 of u_engine1.u_loader.slot_data[1] stuck at 0:"
+echo "Top bench with the monitors of mutants 8 and 92:"
 
 runs=$(python3 -B - <<'EOF'
 import json
@@ -171,16 +171,16 @@ sources=$(python3 -B -c 'import json; print(" ".join(json.load(open("design.json
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module broom_lf_tb -Mdir "$out/bench" \
     $sources tb/models/*.sv tests/unit/asap7_cell_models.sv tb/broom_lf_tb.sv \
-    tests/survivors/loader_pool_monitor.sv > "$out/bench.log" 2>&1 \
+    tests/survivors/loader_pool_monitor.sv tests/survivors/return_queue_monitor.sv > "$out/bench.log" 2>&1 \
     || { grep -m5 '%Error' "$out/bench.log"; echo "  the bench did not build, see $out/bench.log"; exit 1; }
 
 failed_runs=0
 for run in $runs; do
-    log=$out/pool_$run.log
+    log=$out/run_$run.log
     timeout 600 "$out/bench/Vbroom_lf_tb" +test="$run" > "$log" 2>&1 < /dev/null
     status=$?
-    if grep -q '^POOL FAIL' "$log"; then
-        echo "  $run: $(grep -m1 '^POOL FAIL' "$log")"
+    if grep -q '^\(POOL\|RETURNS\) FAIL' "$log"; then
+        echo "  $run: $(grep -m1 '^\(POOL\|RETURNS\) FAIL' "$log")"
         failed_runs=$((failed_runs + 1))
     elif [ $status != 0 ] || ! grep -q '^BENCH PASS' "$log"; then
         echo "  $run: the run failed, see $log"
@@ -188,16 +188,18 @@ for run in $runs; do
     fi
 done
 
-# Longest wait of a pool word, shortest gap between words with levels. A
-# stopped run prints no figures, so they are summed only when all passed.
+# Longest wait of a pool word, shortest gap between words with levels, and
+# the return queues' largest count and longest wait. A stopped run prints no
+# figures, so they are summed only when all passed.
 if [ $failed_runs != 0 ]; then
     failed=1
 else
-    summary=$(cat "$out"/pool_*.log | python3 -B -c '
+    summary=$(cat "$out"/run_*.log | python3 -B -c '
 import re
 import sys
 
 wait, gap, words, later = 0, None, 0, 0
+largest, held, lead, beats, engine1_beats, slot_beats, queues = 0, 0, None, 0, 0, 0, 0
 for line in sys.stdin:
     found = re.search(r"longest wait (\d+) cycles, shortest gap between words with levels (-?\d+) cycles, "
                       r"(\d+) such words, (\d+) words in later slots", line)
@@ -207,16 +209,43 @@ for line in sys.stdin:
             gap = int(found.group(2)) if gap is None else min(gap, int(found.group(2)))
         words += int(found.group(3))
         later += int(found.group(4))
-print(wait, gap if gap is not None else 0, words, later)
+    found = re.search(r"^RETURNS (\S+): largest count (\d+), longest wait (\d+) cycles, "
+                      r"ready (-?\d+) cycles ahead at least, (\d+) returned beats, (\d+) into the slot", line)
+    if found:
+        queues += 1
+        largest = max(largest, int(found.group(2)))
+        held = max(held, int(found.group(3)))
+        if int(found.group(4)) >= 0:
+            lead = int(found.group(4)) if lead is None else min(lead, int(found.group(4)))
+        beats += int(found.group(5))
+        if ".u_engine1.u_shared_edge." in found.group(1):
+            engine1_beats += int(found.group(5))
+        slot_beats += int(found.group(6))
+print(wait, gap if gap is not None else 0, words, later, queues, largest, held, lead if lead is not None else 0,
+      beats, engine1_beats, slot_beats)
 ')
-    read -r longest shortest level_words later_words <<< "$summary"
+    read -r longest shortest level_words later_words queues largest held lead beats engine1_beats slot_beats <<< "$summary"
+    run_count=$(wc -w <<< "$runs")
+
+    echo "Mutant 8, bit 25 of u_engine1.u_loader.slot_data[1] stuck at 0:"
     if [ "${level_words:-0}" -eq 0 ]; then
         echo "  no edge word with levels reached a loader"
         failed=1
     else
-        echo "  $(wc -w <<< "$runs") runs: $level_words words with levels, all in slot 0, and $later_words" \
+        echo "  $run_count runs: $level_words words with levels, all in slot 0, and $later_words" \
              "without levels in later slots. A word waited $longest cycles at most, and words with levels" \
              "came $shortest cycles apart at least."
+    fi
+
+    echo "Mutant 92, u_engine1.u_shared_edge.u_returns.g_slot[0].slot_enable stuck at 0:"
+    if [ "${queues:-0}" -ne $((4 * run_count)) ] || [ "${engine1_beats:-0}" -eq 0 ]; then
+        echo "  ${queues:-0} return queues reported, $((4 * run_count)) needed, with ${engine1_beats:-0}" \
+             "beats returned by u_engine1"
+        failed=1
+    else
+        echo "  $run_count runs: $beats beats returned ($engine1_beats by u_engine1), $slot_beats into a slot." \
+             "A queue held $largest beat at most, a beat waited $held cycles at most, and ready had been high" \
+             "for $lead cycles at least when a strip's first beat came."
     fi
 fi
 
