@@ -72,8 +72,8 @@ What is open:
   or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
   section 4).
 - Three partition mutants survive with written arguments, and an assertion in the RTL fails on
-  each (`tests/survivors.rst`). The top's four survivors are proved or argued out of reach of
-  the top's pins (`tests/top_survivors.rst`). The top's reset sweep and the partition bench
+  each (`tests/survivors.rst`). The top's four survivors and control survivor 92 are proved or
+  argued out of reach of the top's pins (`tests/top_survivors.rst`). The top's reset sweep and the partition bench
   count outside a release only (`runs/18_clean_signoff.rst`, section 6).
 - The thinnest margins are the top's setup at SS (+4.9 ps), the top's drop (0.96% of its 1%
   share) and the partition's hold at FF (+8.2 ps).
@@ -127,7 +127,7 @@ lives in `tools/`.
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` at each level and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `bash tests/known_misses.sh` | shows that each known miss still fails as listed (part of `make ci`) |
 | `bash tests/survivor_assertions.sh` | shows that each surviving partition mutant stops on its assertion (part of `make ci`) |
-| `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches three of the top's four surviving mutants, and watches the edge-word pool of the fourth in every top-level run (`tests/top_survivors.rst`) |
+| `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches three of the top's four surviving mutants, and watches the edge-word pool of the fourth and the return queues of control survivor 92 in every top-level run (`tests/top_survivors.rst`) |
 | `make cases` | regenerates the bench cases from the reference model |
 
 The repository holds the RTL (`rtl/`), the testbench (`tb/`), the reference model (`model/`), test
