@@ -71,10 +71,12 @@ What is open:
 - The partitions' `pixel_out_last` output is left open by the top. Three trials of removing
   or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
   section 4).
-- Three partition mutants survive with written arguments, and an assertion in the RTL fails on
-  each (`tests/survivors.rst`). The top's four survivors and control survivor 92 are proved or
-  argued out of reach of the top's pins (`tests/top_survivors.rst`). The top's reset sweep and the partition bench
-  count outside a release only (`runs/18_clean_signoff.rst`, section 6).
+- Two partition mutants survive the draw with written arguments, and an assertion in the RTL
+  fails on each of them and on a third that the draw no longer takes (`tests/survivors.rst`).
+  The top's four survivors and its control survivor 92 are proved or argued out of reach of the
+  top's pins (`tests/top_survivors.rst`); its control survivors 94 and 97 are not argued. The
+  top's reset sweep and the partition bench count outside a release only
+  (`runs/18_clean_signoff.rst`, section 6).
 - The thinnest margins are the top's setup at SS (+4.9 ps), the top's drop (0.96% of its 1%
   share) and the partition's hold at FF (+8.2 ps).
 - Both levels are far above the requirements' cell estimates. The planned sizes were corrected
