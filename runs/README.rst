@@ -212,6 +212,24 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0 edges short
      - 0
      - 56% utilization
+   * - 21 clean sign-off with the survivors' assertions
+     - lf_engine
+     - sign-off, release bars
+     - +10.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 117,264 placed cells
+   * - 21 clean sign-off with the survivors' assertions
+     - broom_lf
+     - sign-off, release bars
+     - +4.9
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 119,641 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
 routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png``, drawn from run 17's

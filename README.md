@@ -43,6 +43,14 @@ the same commit (16 steps, 994 s on four cores per sign-off run, with an empty H
 on the same design on the tree of commit 8fb1775 (16 steps, 26 minutes beside other runs) and
 at commit 9f27e7b, which adds the case `level_steps` to the second bench (16 steps, 17
 minutes).
+
+Run 21 repeated the clean run at commit fc955f9, which adds the survivors' assertions with one
+arming module (`runs/21_clean_signoff_assertions.rst`). Synthesis drops them, so both netlists
+are those of release 1.0. Both sign-off runs passed at the release bars with run 18's figures,
+and every own check that ran passed. The top's scan shift, the run's last step, was stopped
+while its simulation was being built, so its result is run 18's on the same netlist. CI passed at fc955f9 (17
+steps, 26 minutes, empty HOME). The later commits change documents and the top-survivor watch
+only.
 From commit 855a064, whose files 8fb1775 restores, the partition's flow again gave setup +4.87
 ps at SS and the top's global route -7.82 ps, the figures of run 17.
 
@@ -109,7 +117,7 @@ run 18 at both levels, on the layouts that those runs signed off.
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
 | Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
 | Coverage, lines and branches | 90% | partition 99.8%, 99.5%; top 98.8%, 98.9% (own bench alone) | sign-off, run 18 |
-| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 26 and 18 | sign-off, run 18 |
+| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 17; top 26 and 17 (the draw moved with the assertions) | sign-off, run 21 |
 | Synthesized cells, partition / top | estimate 26,000 / 17,000; planned 60,000 / 26,000 (size check at 1.5 times) | 59,214 / 25,735 | sign-off, run 18 |
 | Placed cells, partition / top | estimate 26,000 / 17,000, about 121,000 for the block; no planned size | 117,264 / 119,641, 4 x 117,264 + 119,641 = 588,697 for the block; synthesized logic 57,642 / 25,183, logic rebuilt by repair 2,161 / 862, repair buffers and inverters 46,234 / 85,148, hold cells 7,343 / 6,068, clock tree 3,884 / 2,380 | sign-off and final DEF, runs 17 and 18 (Broom-LF Specification, section 11) |
 | Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), both at the release bars | run 18 |
