@@ -88,8 +88,8 @@ that cover the finding. A run marked planned has not been made yet.
      - The window rule gives 64 luma and 32 chroma rows (384 beats).
      - single_row (planned)
    * - R12, lesser
-     - Frames under four superblocks wide serialize on the line buffer, about 1,700 cycles a
-       superblock.
+     - Frames under four superblocks wide serialize on the line buffer, at most 1,700 cycles a
+       superblock two or three superblocks wide and 3,000 one superblock wide.
      - The sustained rate is stated for frames at least 256 pixels wide.
      - narrow_rate, narrow_superblock_cycles figure (planned)
    * - R13, lesser

@@ -133,8 +133,9 @@ The ready outputs follow the pins with the latencies below, counted in edges of 
 Ready output      Falls after its pin falls        Rises after its pin rises
 ================  ===============================  ===============================
 pixel_in_ready    3rd core_clk edge                4th core_clk edge or later
-mode_info_ready   3rd entropy_clk edge, 6th at     4th entropy_clk edge or later,
-                  most after core_rst_n            once both pins are high
+mode_info_ready   3rd entropy_clk edge, 6th at     4th entropy_clk edge or later
+                  most after core_rst_n            after the later of the two pins
+                                                   rises
 ================  ===============================  ===============================
 
 A reset of one domain alone has the effect given below (Broom-LF Specification, section 2.3).
@@ -327,10 +328,11 @@ The limits below concern the chip.
 * VP9 is not supported. Its filter order and its eight rows above in every plane do not fit the
   block's filters and line buffer (Broom-LF Specification, section 4.5).
 * The sustained rate of one output unit every 850 cycles holds for frames at least four
-  superblocks (256 pixels) wide. Narrower frames fall to about one superblock every 1,700 cycles
-  (plan figure, Broom-LF Specification, section 6.4), about 647,000 superblocks a second at
-  1.1 GHz, so a frame of W x H superblocks takes about 1,700 W H cycles. The benches of |run|
-  measured 787 cycles in sustained traffic and 1,428 cycles in a frame two superblocks wide.
+  superblocks (256 pixels) wide. Frames two or three superblocks wide take at most 1,700 cycles
+  a superblock, and frames one superblock wide at most 3,000 (Broom-LF Specification, section
+  6.4), so a frame of W x H superblocks takes at most 1,700 W H cycles, or 3,000 H when W
+  is 1. The benches of |run| measured 787 cycles in sustained traffic and 1,428 cycles in a
+  frame two superblocks wide.
 * A mode-info stream that breaks the order of section 5 is not tested. The pixel stream still
   leaves whole and in order, and the filtering of that frame is not specified.
 * The top's sign-off times the partitions through their Liberty views, so its figures for paths

@@ -51,7 +51,9 @@ A beat moves at a rising edge of the port's clock at which valid and ready are b
 must not depend on ready. While valid is high and ready is low, the sender holds valid and all
 data bits of the beat, and the block keeps the same rule on ``pixel_out``. The block may hold
 ready low for any number of cycles, for example while a frame waits for its configuration
-packet or an engine has no free buffer, and the source may leave gaps between beats.
+packet or an engine has no free buffer, and the source may leave gaps between beats. How many
+beats of a waiting frame the block takes before ready falls is free. When the block is idle,
+``pixel_in_ready`` is high.
 
 A ready output is low while the logic behind it is in reset (section 6), and it changes only
 at a rising edge of its own clock, also when a reset pin falls between edges. A beat offered in
@@ -82,11 +84,12 @@ On a unit link the receiver holds ready high only while it can take a whole unit
 cycle with no back-pressure at all. The sender starts a unit only in a cycle in which its
 registered copy of ready is high, and then sends every beat of the unit. Valid marks each beat,
 gaps are allowed, and no beat is refused. Ready means nothing from the first beat of a unit to
-its last, and the sender looks at it again only for its next unit. The engine drops ready with
-the first beat of a unit. A superblock's ``pixel_in`` and ``edge_in`` units start together on
-``pixel_in_ready``, which ``edge_in_ready`` always equals, and their beats may interleave in any
-way. The engine resolves its own bank conflicts with small buffers of a few entries, never with
-ready.
+its last, and the sender looks at it again only for its next unit. The engine drops ready soon
+after the first beat of a unit. ``pixel_in_ready`` and ``edge_in_ready`` are low from the second
+edge after the edge that registers the unit's first beat. A superblock's ``pixel_in`` and
+``edge_in`` units start together on ``pixel_in_ready``, which ``edge_in_ready`` always equals,
+and their beats may interleave in any way. The engine resolves its own bank conflicts with
+small buffers of a few entries, never with ready.
 
 On a stop link the sender launches a beat only in a cycle in which its registered copy of ready
 is high, so each cycle of ready lets one beat go. The top's receiver counts the beats in flight
@@ -95,7 +98,8 @@ partition (section 7). The engine drives ``pixel_out_last`` on the last beat of 
 although the collector ends a unit by its beat count.
 
 ``line_data`` has no ready. The engine requests a line-buffer word only when it has room for
-it, and words return in request order, at most 5 cycles after the macro takes the address.
+it, and words return in request order, at most 5 cycles after the macro takes the address. At
+the partition's pins a word arrives on ``line_data`` 7 cycles after its ``line_request`` beat.
 
 Neighbours are joined port to port, so a beat takes one cycle from one engine's output register
 to the other's input register. The closing link from ``u_engine3`` to ``u_engine0`` adds three
@@ -393,9 +397,10 @@ size, the level fallback and the plane enables.
 
 Unless ``last_column`` is set, an engine sends its right strip east as the 96 beats below,
 after filtering its vertical edges at luma x = 56 and 60 and chroma x = 28 and before the edge
-at x = 64. The east neighbour filters the shared edge with the strip as the p side and returns
-the 96 beats in the same order. Unless ``first_column`` is set, an engine expects a strip from
-the west.
+at x = 64. The right strip is sent only after the superblock's line-buffer words have arrived,
+so line grants must not wait for it. The east neighbour filters the shared edge with the strip
+as the p side and returns the 96 beats in the same order. Unless ``first_column`` is set, an
+engine expects a strip from the west.
 
 ======  =====  =============  =================================================
 Beats   Plane  Rows           Bits
@@ -437,9 +442,9 @@ changes.
 Ready output       Falls after the pin falls      Rises after the pin rises
 =================  =============================  ==========================================
 pixel_in_ready     3rd core_clk edge              4th core_clk edge, or later
-mode_info_ready    3rd entropy_clk edge           4th entropy_clk edge, or later
-                   (entropy_rst_n), 6th at most   (entropy_rst_n)
-                   (core_rst_n)
+mode_info_ready    3rd entropy_clk edge           4th entropy_clk edge, or later,
+                   (entropy_rst_n), 6th at most   after the later of the two pins
+                   (core_rst_n)                   rises
 =================  =============================  ==========================================
 
 The table of each domain's reset alone follows.
@@ -514,9 +519,10 @@ outcome, or with the statement that the order is free.
        the old word, which the design never uses. A read in any later cycle returns the new
        word, because the macro models replace the word on a write.
    * - Strip at a busy engine
-     - The engine raises ``strip_west_in_ready`` once its superblock is wholly in its buffer,
-       even while it still finishes its previous superblock. It takes the strip as one unit
-       (section 2.2), filters the shared edge and returns the 96 beats in the order received.
+     - The engine raises ``strip_west_in_ready`` once its superblock is wholly in its buffer and
+       it has returned the previous west strip, even while it still finishes its previous
+       superblock. It takes the strip as one unit (section 2.2), filters the shared edge and
+       returns the 96 beats in the order received.
        The sender takes its right strip into the transpose buffer only after the return, so
        the ring cannot deadlock.
    * - Strip ring at row ends

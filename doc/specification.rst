@@ -85,6 +85,9 @@ core_clk      909 ps       everything except the mode-info write side
 entropy_clk   1,250 ps     mode-info input register and the write side of the mode-info FIFO
 ============  ===========  ==================================================================
 
+Each clock may run at any frequency up to its rated one, in any ratio to the other. The rates
+of section 6.4 hold at the rated clocks.
+
 The only crossing is the mode-info FIFO, whose pointers cross in Gray code through two-flop
 synchronizers, and the reset signals of section 2.3.
 
@@ -333,22 +336,24 @@ takes one operand of 14 pixels a cycle (p6 to q6).
 
 An engine handles a superblock in this order:
 
-1. Filter the vertical edges of the right strip (luma x = 56 and 60, chroma x = 28) and send
-   the strip east (96 beats).
-2. Once the superblock is wholly in the buffer, take the west neighbour's strip, filter the
-   shared vertical edge at x = 0 with the strip as the p side, and return the strip west.
-3. Read the 27 line-buffer words of the rows above before the horizontal pass reaches row 0,
-   unless the superblock is in the first row.
-4. Filter the remaining vertical edges strip by strip, and run the horizontal pass on each
+1. Once the superblock is wholly in the buffer, request the 27 line-buffer words of the rows
+   above, unless the superblock is in the first row.
+2. Once those words have arrived and the previous superblock is done, filter the vertical
+   edges of the right strip (luma x = 56 and 60, chroma x = 28) and send the strip east (96
+   beats).
+3. Filter the remaining vertical edges strip by strip, and run the horizontal pass on each
    strip from the transpose buffer.
-5. Take the right strip last into the transpose buffer, after its return from the east
+4. Take the right strip last into the transpose buffer, after its return from the east
    neighbour, and finish the horizontal pass.
-6. Write the 27 line-buffer words of its bottom rows, unless the superblock is in the last
+5. Write the 27 line-buffer words of its bottom rows, unless the superblock is in the last
    row, and send the output unit to the collector.
 
-An engine filters an arriving strip's shared edge even while it still finishes its previous
-superblock, so the ring can't deadlock. The edge-parameter header tells the engine whether a
-strip arrives (not the first column) and whether one is sent (not the last column).
+Beside these steps, once the superblock is wholly in the buffer and the previous west strip has
+been returned, the engine takes the west neighbour's strip, filters the shared vertical edge at
+x = 0 with the strip as the p side, and returns the strip west. It does so even while it still
+finishes its previous superblock, so the ring can't deadlock. The edge-parameter header tells
+the engine whether a strip arrives (not the first column) and whether one is sent (not the last
+column).
 
 6.3 Strip ring
 --------------
@@ -360,9 +365,10 @@ and no buffer. A strip moves as one unit, so the longer path delays it but never
 beats launched on a stale ready.
 
 With the strip sent after the whole vertical pass (about 2,120 cycles into a superblock) the
-engines would start about 2,250 cycles apart, which serializes them to 2.0 Gpixel/s. Sending
-the right strip first, within about 150 cycles, leaves a gap of about 370 cycles between
-neighbours, under the 850 needed (plan figures).
+engines would start about 2,250 cycles apart, which serializes them to 2.0 Gpixel/s (plan
+figure). The right strip is sent ahead of the rest of the vertical pass instead, 300 to 800
+cycles after the superblock is wholly in the buffer, once its line-buffer words have arrived
+and the previous superblock is done.
 
 The strip hop is 1 cycle between neighbours, from one engine's output register to the other's
 input register, and 4 cycles on the closing link, the most that the requirements allow. The
@@ -384,7 +390,10 @@ The margin is 1,123 / 850 = 1.32.
 
 The sustained rate holds for frames at least four superblocks (256 pixels) wide. In narrower
 frames vertically adjacent superblocks run on different engines at once and wait for each other
-in the line buffer, so the rate falls to about one superblock per 1,700 cycles (plan figure).
+in the line buffer. Frames two or three superblocks wide take at most 1,700 cycles a
+superblock. In a frame one superblock wide each superblock waits for the rows that the
+superblock above writes after its horizontal pass, so it takes at most 3,000 cycles a
+superblock.
 Partial superblocks skip columns and rows outside the picture and take fewer cycles.
 
 The port loads at 850 cycles a superblock follow from the beat counts. The pixel ports carry
