@@ -141,7 +141,6 @@ test_lane() {
     step unit_mode_info_path unit_mode_info_path &
     step unit_lf_engine unit_lf_engine &
     wait
-    step known_misses bash tests/known_misses.sh
     step survivor_assertions bash tests/survivor_assertions.sh
 }
 
@@ -162,7 +161,7 @@ wait
 # ----------------------------------------------------------------------------
 
 steps="model_self_test cases_unchanged unit_lf_filter unit_line_buffer unit_mode_info_path unit_lf_engine
-       known_misses survivor_assertions signoff_lf_engine signoff_broom_lf place flow_sanity equivalence early_lf_engine
+       survivor_assertions signoff_lf_engine signoff_broom_lf place flow_sanity equivalence early_lf_engine
        floorplan synth_broom_lf early_broom_lf"
 passed=0
 failed=0

@@ -516,6 +516,17 @@ module lf_engine
   logic [89:0] west_head;
   logic        west_not_empty;
 
+  // The returned strip and the west strip are both urgent and may write one buffer at up
+  // to one beat a cycle each. The returned strip always keeps its bank. Where the west
+  // head wants that bank, the west side writes the entry behind its head instead, which
+  // lies in the next bank, or waits if it has none. The west side then writes a beat in
+  // every cycle in which it holds two entries, so it never holds more than two, and the
+  // returned strip, never refused, never more than one.
+  logic [89:0] west_second;
+  logic [2:0]  west_count;
+  logic        west_conflict;
+  logic        west_steer;
+
   always_ff @(posedge core_clk) begin
     if (shared_start) begin
       west_beat <= '0;
@@ -529,21 +540,27 @@ module lf_engine
     .ADDRESS_BITS (2),
     .DEPTH        (3)
   ) u_west_arrivals (
-    .clk       (core_clk),
-    .reset     (shared_start),
-    .test_mode (test_mode),
-    .push      (west_in_valid_q),
-    .push_data ({west_beat[1:0], strip_address(west_beat), west_in_q}),
-    .pop       (grant[REQUEST_WEST_ARRIVE]),
-    .head      (west_head),
-    .not_empty (west_not_empty),
-    .count     ()
+    .clk        (core_clk),
+    .reset      (shared_start),
+    .test_mode  (test_mode),
+    .push       (west_in_valid_q),
+    .push_data  ({west_beat[1:0], strip_address(west_beat), west_in_q}),
+    .pop        (grant[REQUEST_WEST_ARRIVE] && !west_steer),
+    .pop_second (grant[REQUEST_WEST_ARRIVE] && west_steer),
+    .head       (west_head),
+    .second     (west_second),
+    .not_empty  (west_not_empty),
+    .count      (west_count)
   );
 
-  assign request[REQUEST_WEST_ARRIVE]         = west_not_empty;
-  assign request_bank[REQUEST_WEST_ARRIVE]    = west_head[89:88];
-  assign request_address[REQUEST_WEST_ARRIVE] = west_head[87:80];
-  assign request_data[REQUEST_WEST_ARRIVE]    = {48'd0, west_head[79:0]};
+  assign west_conflict = request[REQUEST_RETURN_ARRIVE] && (shared_buffer == process_buffer)
+                      && (west_head[89:88] == request_bank[REQUEST_RETURN_ARRIVE]);
+  assign west_steer    = west_conflict && (west_count > 3'd1);
+
+  assign request[REQUEST_WEST_ARRIVE]         = west_not_empty && !(west_conflict && !west_steer);
+  assign request_bank[REQUEST_WEST_ARRIVE]    = west_steer ? west_second[89:88] : west_head[89:88];
+  assign request_address[REQUEST_WEST_ARRIVE] = west_steer ? west_second[87:80] : west_head[87:80];
+  assign request_data[REQUEST_WEST_ARRIVE]    = {48'd0, west_steer ? west_second[79:0] : west_head[79:0]};
   assign west_idle   = west_beat == '0;
   assign west_parked = (west_beat == 7'd96) && !west_not_empty;
 
@@ -556,10 +573,15 @@ module lf_engine
     .armed (assertions_armed)
   );
 
-  // A strip comes only after ready, so never ahead of its superblock's load
+  // A strip comes only after ready, so never ahead of its superblock's load. Both strip
+  // arrivals are written without a lost cycle: the returned strip whenever it asks, and
+  // the west strip whenever it holds two entries, so it never holds three.
   always_ff @(posedge core_clk) begin
     if (assertions_armed && !reset) begin
       assert (!west_in_valid_q || (header_valid[shared_buffer] && !shared_flag[shared_buffer] && shared_loaded));
+      assert (!request[REQUEST_RETURN_ARRIVE] || grant[REQUEST_RETURN_ARRIVE]);
+      assert (!(west_count > 3'd1) || grant[REQUEST_WEST_ARRIVE]);
+      assert (west_count < 3'd3);
     end
   end
 

@@ -84,7 +84,9 @@ reason = "scan flops are swapped in and stitched during layout, and the RTL ties
 # Partition bench
 # ============================================================================
 
-# One engine alone, driven at its pins from the model's port vectors
+# One engine alone, driven at its pins from the model's port vectors. The runs
+# on the wide case, a frame five superblocks wide, bring the west strip and the
+# returned strip into one buffer at opposite paces.
 [[extra_bench]]
 top      = "lf_engine_pins_tb"
 files    = ["tb/lf_engine_pins_tb.sv"]
@@ -98,4 +100,7 @@ plusargs = [
   "+test=late_west",
   "+test=paced_west",
   "+test=reset",
+  "+test=return_collision",
+  "+test=west_speedup +case=wide",
+  "+test=paced_return +case=wide",
 ]

@@ -191,6 +191,12 @@ module lf_engine_pins_tb;
   int west_delay_max;
   bit west_after_output;   // west strip waits for the previous unit's first output beat
   int west_period;         // cycles between west strip beats
+  int west_pace_min;       // cycles between west strip beats until the return starts, 0 for none
+  int west_pace_max;
+  int west_speedup_max;    // cycles from the return's start to beats at west_period
+  bit west_after_return;   // west strip waits for its superblock's return to start
+  int return_period_min;   // cycles between returned strip beats, 1 for gaps at input_gap
+  int return_period_max;
   bit busy_return;         // a return waits until the next superblock's strip is back
   int line_data_min;
   int line_data_max;
@@ -238,6 +244,12 @@ module lf_engine_pins_tb;
     west_delay_max    = 0;
     west_after_output = 1'b0;
     west_period       = 1;
+    west_pace_min     = 0;
+    west_pace_max     = 0;
+    west_speedup_max  = 0;
+    west_after_return = 1'b0;
+    return_period_min = 1;
+    return_period_max = 1;
     busy_return       = 1'b0;
     line_data_min     = LINE_DATA_MIN;
     line_data_max     = LINE_DATA_MIN;
@@ -301,9 +313,9 @@ module lf_engine_pins_tb;
         reset_unit    = 4;
       end
       "return_collision": begin
-        // Kept out of sign-off until the RTL is fixed. With seed 7 the west strip of
-        // superblock 4 arrives at one beat every 2 cycles while its returned strip comes
-        // in from the east, and the arrival queue of u_return overflows.
+        // Seed 7 brings the west strip of superblock 4, at one beat every 2 cycles,
+        // onto the bank of its returned strip, which comes at up to one beat a cycle
+        // and must keep its bank.
         for (int port = 0; port < PORTS; port++) begin
           set_stalls(port, 60, 12, 900, 40);
         end
@@ -314,6 +326,26 @@ module lf_engine_pins_tb;
         west_after_output = 1'b1;
         west_period       = 2;
         line_data_max     = LINE_DATA_MAX;
+      end
+      "west_speedup": begin
+        // Slow west beats until the returned strip starts, then one every 2 cycles,
+        // against a return at one beat a cycle
+        west_pace_min    = 30;
+        west_pace_max    = 60;
+        west_speedup_max = 12;
+        west_period      = 2;
+        return_delay_min = 0;
+        return_delay_max = 0;
+      end
+      "paced_return": begin
+        // West strip at one beat a cycle through a return at one beat every 2 or 3
+        // cycles, started while the return is under way so that the two heads meet
+        west_after_return = 1'b1;
+        west_delay_max    = 40;
+        return_delay_min  = 0;
+        return_delay_max  = 0;
+        return_period_min = 2;
+        return_period_max = 3;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -482,6 +514,8 @@ module lf_engine_pins_tb;
   bit  west_open;
   int  west_last_launch;
   int  west_wait_until;
+  int  west_due;
+  int  west_speedup_due;
   int  west_start_cycle [MAX_SUPERBLOCKS];
   int  west_back_next;
   int  west_back_beat;
@@ -496,6 +530,7 @@ module lf_engine_pins_tb;
   int  return_beat;
   bit  return_open;
   int  return_last_launch;
+  int  return_due;
   int  return_start_cycle [MAX_SUPERBLOCKS];
 
   // Ready copies and histories, index 0 the value seen at this edge
@@ -534,6 +569,8 @@ module lf_engine_pins_tb;
     west_open        = 1'b0;
     west_last_launch = -1000;
     west_wait_until  = -1;
+    west_due         = 0;
+    west_speedup_due = -1;
     west_back_next   = 0;
     west_back_beat   = 0;
     east_next        = 0;
@@ -542,6 +579,7 @@ module lf_engine_pins_tb;
     return_beat      = 0;
     return_open      = 1'b0;
     return_last_launch = -1000;
+    return_due       = 0;
     pixel_fall_due   = -1;
     west_fall_due    = -1;
     east_fall_due    = -1;
@@ -586,6 +624,25 @@ module lf_engine_pins_tb;
     end
     return 1'b1;
   endfunction
+
+  task automatic send_west_beat();
+    strip_west_in_valid <= 1'b1;
+    strip_west_in_data  <= west_in_memory[west_next * STRIP_BEATS + west_beat];
+    if (west_beat == 0) begin
+      west_start_cycle[west_order[west_next]] = cycle;
+      west_fall_due = cycle + 3;
+    end
+    west_beat++;
+    west_last_launch = cycle;
+    if (west_pace_min > 0) begin
+      west_due = cycle + ((west_speedup_due >= 0) ? west_period : pick(west_pace_min, west_pace_max));
+    end
+    if (west_beat == STRIP_BEATS) begin
+      west_open = 1'b0;
+      west_wait_until = -1;
+      west_next++;
+    end
+  endtask
 
   function automatic bit stalled(input int port);
     if (stall_left[port] > 0) begin
@@ -927,28 +984,24 @@ module lf_engine_pins_tb;
         if (allowed && west_after_output) begin
           allowed = (n == 0) || (out_next > n - 1) || (out_next == n - 1 && out_beat > 0);
         end
+        if (allowed && west_after_return && !last_column[n]) begin
+          allowed = return_start_cycle[n] >= 0;
+        end
         if (allowed && west_wait_until < 0) begin
           west_wait_until = cycle + pick(west_delay_min, west_delay_max);
         end
         if (allowed && cycle >= west_wait_until && west_ready_copy
             && cycle - west_last_launch > UNIT_SPACING) begin
-          west_open = 1'b1;
-          west_beat = 0;
+          west_open        = 1'b1;
+          west_beat        = 0;
+          west_due         = cycle;
+          west_speedup_due = -1;
         end
       end
-      if (west_open && ((west_period <= 1) ? !chance(input_gap) : (cycle % west_period == 0))) begin
-        strip_west_in_valid <= 1'b1;
-        strip_west_in_data  <= west_in_memory[west_next * STRIP_BEATS + west_beat];
-        if (west_beat == 0) begin
-          west_start_cycle[west_order[west_next]] = cycle;
-          west_fall_due = cycle + 3;
-        end
-        west_beat++;
-        west_last_launch = cycle;
-        if (west_beat == STRIP_BEATS) begin
-          west_open = 1'b0;
-          west_wait_until = -1;
-          west_next++;
+      if (west_open) begin
+        if (west_pace_min > 0 ? cycle >= west_due
+            : (west_period <= 1) ? !chance(input_gap) : (cycle % west_period == 0)) begin
+          send_west_beat();
         end
       end
 
@@ -970,7 +1023,10 @@ module lf_engine_pins_tb;
           return_beat = 0;
         end
       end
-      if (return_open && !chance(input_gap)) begin
+      if (return_open && ((return_period_max <= 1) ? !chance(input_gap) : cycle >= return_due)) begin
+        if (return_period_max > 1) begin
+          return_due = cycle + pick(return_period_min, return_period_max);
+        end
         strip_east_in_valid <= 1'b1;
         strip_east_in_data  <= east_in_memory[return_next * STRIP_BEATS + return_beat];
         if (return_beat == 0) begin
@@ -982,6 +1038,21 @@ module lf_engine_pins_tb;
         if (return_beat == STRIP_BEATS) begin
           return_open = 1'b0;
           return_next++;
+        end
+      end
+
+      // Paced west strip speeds up once its superblock's return has started. With no
+      // delay, its beat goes out at this edge, beside the return's first beat.
+      if (west_open && west_pace_min > 0 && west_speedup_due < 0
+          && return_start_cycle[west_order[west_next]] >= 0) begin
+        west_speedup_due = return_start_cycle[west_order[west_next]] + pick(0, west_speedup_max);
+        if (west_last_launch == cycle) begin
+          west_due = (west_speedup_due > cycle + west_period) ? west_speedup_due : cycle + west_period;
+        end else begin
+          west_due = west_speedup_due;
+          if (west_due <= cycle) begin
+            send_west_beat();
+          end
         end
       end
 

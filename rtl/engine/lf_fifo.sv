@@ -1,6 +1,8 @@
 // ============================================================================
 // lf_fifo.sv
 // Flop FIFO with a registered head
+// The entry behind the head can be taken out first, for a writer that steers
+// round a bank conflict.
 // ============================================================================
 
 module lf_fifo #(
@@ -14,7 +16,9 @@ module lf_fifo #(
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
+  input  logic                  pop_second,
   output logic [WIDTH-1:0]      head,
+  output logic [WIDTH-1:0]      second,
   output logic                  not_empty,
   output logic [ADDRESS_BITS:0] count
 );
@@ -28,10 +32,11 @@ module lf_fifo #(
   logic                  to_slot;
   logic                  from_slot;
 
-  assign count_next = count + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, pop};
+  // pop_second takes the first slot's entry and leaves the head in place
+  assign count_next = count + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, pop || pop_second};
   assign to_head    = push && ((count == '0) || ((count == 1) && pop));
   assign to_slot    = push && !to_head;
-  assign from_slot  = pop && (count > 1);
+  assign from_slot  = (pop && (count > 1)) || pop_second;
 
   // Count
   always_ff @(posedge clk) begin
@@ -106,7 +111,7 @@ module lf_fifo #(
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (to_head || from_slot || reset),
+    .enable      (to_head || (from_slot && !pop_second) || reset),
     .test_enable (test_mode),
     .gated_clk   (head_clk)
   );
@@ -115,10 +120,13 @@ module lf_fifo #(
     head <= to_head ? push_data : slots[read_pointer];
   end
 
-  // No push into a full FIFO
+  assign second = slots[read_pointer];
+
+  // No push into a full FIFO, and the second entry taken only from behind a head
   always_ff @(posedge clk) begin
     if (assertions_armed && !reset) begin
-      assert (!push || pop || (int'(count) < DEPTH));
+      assert (!push || pop || pop_second || (int'(count) < DEPTH));
+      assert (!pop_second || (!pop && (count > 1)));
     end
   end
 

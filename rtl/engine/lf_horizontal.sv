@@ -180,15 +180,17 @@ module lf_horizontal
     .WIDTH        (BYTES * 8),
     .ADDRESS_BITS (1)
   ) u_bytes (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (word_valid),
-    .push_data (bytes_in),
-    .pop       (bytes_pop),
-    .head      (bytes_head),
-    .not_empty (bytes_not_empty),
-    .count     (bytes_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (word_valid),
+    .push_data  (bytes_in),
+    .pop        (bytes_pop),
+    .pop_second (1'b0),
+    .head       (bytes_head),
+    .second     (),
+    .not_empty  (bytes_not_empty),
+    .count      (bytes_count)
   );
 
   always_ff @(posedge clk) begin

@@ -70,15 +70,17 @@ module lf_line_reader
     .WIDTH        (240),
     .ADDRESS_BITS (1)
   ) u_words (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (data_valid_q),
-    .push_data (data_q),
-    .pop       (pop),
-    .head      (head),
-    .not_empty (not_empty),
-    .count     (count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (data_valid_q),
+    .push_data  (data_q),
+    .pop        (pop),
+    .pop_second (1'b0),
+    .head       (head),
+    .second     (),
+    .not_empty  (not_empty),
+    .count      (count)
   );
 
   // Three pixel words of each line word

@@ -83,15 +83,17 @@ module lf_loader
     .ADDRESS_BITS (3),
     .DEPTH        (5)
   ) u_deferred (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (pixel_valid),
-    .push_data ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_data[159:80]}),
-    .pop       (deferred_grant),
-    .head      (deferred_head),
-    .not_empty (deferred_not_empty),
-    .count     ()
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (pixel_valid),
+    .push_data  ({row[1:0], pixel_address(plane, row, {word[2:1], 1'b1}), pixel_data[159:80]}),
+    .pop        (deferred_grant),
+    .pop_second (1'b0),
+    .head       (deferred_head),
+    .second     (),
+    .not_empty  (deferred_not_empty),
+    .count      ()
   );
 
   assign deferred_request = deferred_not_empty;

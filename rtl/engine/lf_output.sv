@@ -141,15 +141,17 @@ module lf_output
       .ADDRESS_BITS (1),
       .DEPTH        (3)
     ) u_queue (
-      .clk       (clk),
-      .reset     (reset || start),
-      .test_mode (test_mode),
-      .push      (beat_pushed[s]),
-      .push_data ({word_data, low_word}),
-      .pop       (stream_pop[s]),
-      .head      (stream_head[s]),
-      .not_empty (stream_not_empty[s]),
-      .count     (queue_count[s])
+      .clk        (clk),
+      .reset      (reset || start),
+      .test_mode  (test_mode),
+      .push       (beat_pushed[s]),
+      .push_data  ({word_data, low_word}),
+      .pop        (stream_pop[s]),
+      .pop_second (1'b0),
+      .head       (stream_head[s]),
+      .second     (),
+      .not_empty  (stream_not_empty[s]),
+      .count      (queue_count[s])
     );
   end
 

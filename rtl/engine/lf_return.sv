@@ -67,15 +67,17 @@ module lf_return
     .ADDRESS_BITS (2),
     .DEPTH        (3)
   ) u_arrivals (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (strip_valid),
-    .push_data ({arrive_bank_in, arrive_address_in, strip_data}),
-    .pop       (arrive_grant),
-    .head      (arrive_head),
-    .not_empty (arrive_not_empty),
-    .count     ()
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (strip_valid),
+    .push_data  ({arrive_bank_in, arrive_address_in, strip_data}),
+    .pop        (arrive_grant),
+    .pop_second (1'b0),
+    .head       (arrive_head),
+    .second     (),
+    .not_empty  (arrive_not_empty),
+    .count      ()
   );
 
   assign arrive_request = arrive_not_empty;

@@ -100,15 +100,17 @@ module lf_sender
     .WIDTH        (80),
     .ADDRESS_BITS (1)
   ) u_queue (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (push),
-    .push_data (push_data),
-    .pop       (send),
-    .head      (head),
-    .not_empty (not_empty),
-    .count     (queue_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (push),
+    .push_data  (push_data),
+    .pop        (send),
+    .pop_second (1'b0),
+    .head       (head),
+    .second     (),
+    .not_empty  (not_empty),
+    .count      (queue_count)
   );
 
   // The strip is a unit: its first beat waits for ready, the others go as they come

@@ -160,15 +160,17 @@ module lf_shared_edge
     .WIDTH        (168),
     .ADDRESS_BITS (1)
   ) u_rows (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (row_push),
-    .push_data ({edge_byte, strip_word, read_data[79:0]}),
-    .pop       (row_pop),
-    .head      (row_head),
-    .not_empty (row_not_empty),
-    .count     (row_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (row_push),
+    .push_data  ({edge_byte, strip_word, read_data[79:0]}),
+    .pop        (row_pop),
+    .pop_second (1'b0),
+    .head       (row_head),
+    .second     (),
+    .not_empty  (row_not_empty),
+    .count      (row_count)
   );
 
   // ==========================================================================
@@ -250,15 +252,17 @@ module lf_shared_edge
     .WIDTH        (87),
     .ADDRESS_BITS (1)
   ) u_writes (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (out_valid),
-    .push_data ({result_row, result_last_pixel, out_pixels[139:70]}),
-    .pop       (write_pop),
-    .head      (write_head),
-    .not_empty (write_not_empty),
-    .count     (write_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (out_valid),
+    .push_data  ({result_row, result_last_pixel, out_pixels[139:70]}),
+    .pop        (write_pop),
+    .pop_second (1'b0),
+    .head       (write_head),
+    .second     (),
+    .not_empty  (write_not_empty),
+    .count      (write_count)
   );
 
   logic signed [7:0] write_row_number;
@@ -295,15 +299,17 @@ module lf_shared_edge
     .WIDTH        (80),
     .ADDRESS_BITS (1)
   ) u_returns (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (return_push),
-    .push_data (return_beat),
-    .pop       (send),
-    .head      (return_head),
-    .not_empty (return_not_empty),
-    .count     (return_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (return_push),
+    .push_data  (return_beat),
+    .pop        (send),
+    .pop_second (1'b0),
+    .head       (return_head),
+    .second     (),
+    .not_empty  (return_not_empty),
+    .count      (return_count)
   );
 
   // The returned strip is a unit: its first beat waits for ready, the others go as

@@ -685,18 +685,20 @@ module lf_vertical
     .ADDRESS_BITS (3),
     .DEPTH        (6)
   ) u_writebacks (
-    .clk       (clk),
-    .reset     (reset || start),
-    .test_mode (test_mode),
-    .push      (writeback_push),
-    .push_data ({writeback_row.row[1:0],
-                 pixel_address(writeback_row.plane, writeback_row.row, writeback_word),
-                 pixel_address(writeback_row.plane, writeback_row.row, writeback_word + 3'd1),
-                 writeback_row.writeback_count, writeback_words}),
-    .pop       (queue_pop),
-    .head      (queue_head),
-    .not_empty (queue_not_empty),
-    .count     (queue_count)
+    .clk        (clk),
+    .reset      (reset || start),
+    .test_mode  (test_mode),
+    .push       (writeback_push),
+    .push_data  ({writeback_row.row[1:0],
+                  pixel_address(writeback_row.plane, writeback_row.row, writeback_word),
+                  pixel_address(writeback_row.plane, writeback_row.row, writeback_word + 3'd1),
+                  writeback_row.writeback_count, writeback_words}),
+    .pop        (queue_pop),
+    .pop_second (1'b0),
+    .head       (queue_head),
+    .second     (),
+    .not_empty  (queue_not_empty),
+    .count      (queue_count)
   );
 
   assign {entry_bank, entry_address, entry_next_address, entry_count, entry_data} = queue_head;

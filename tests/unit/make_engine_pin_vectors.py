@@ -20,6 +20,9 @@ each holds the lines of the superblocks that use it, in superblock order:
   east_in.hex   the same strip after the east neighbour's shared edge
   counts.hex    superblocks
 
+The wide case holds one frame of two rows of five whole superblocks, so three
+superblocks of every row take a west strip and a returned strip into one buffer.
+
 The vectors are generated; run this script again after a model change.
 """
 
@@ -147,7 +150,14 @@ def case_frames(rng):
     return results
 
 
-CASES = {"frames": case_frames}
+def case_wide(rng):
+    frame = cases.new_frame(rng, 7, 320, 128)
+    config = cases.random_config(rng, 7, 40, 16)
+    mode_info = cases.frame_mode_info(frame, config, lambda sx, sy: cases.random_records(rng))
+    return cases.run_checked([frame], mode_info, ["paired"])
+
+
+CASES = {"frames": case_frames, "wide": case_wide}
 
 
 def write(folder, name, values, digits):
