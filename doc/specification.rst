@@ -218,10 +218,9 @@ intermediate clamps to 0..63:
 
 An edge uses the level of its current block, or the level of the previous block (left or above)
 where that is 0, and is off where both are 0. The previous block can lie in another superblock,
-whose own ``delta_lf`` then applies, so the left and above contexts hold levels. A plane whose
-frame levels are zero is not filtered (luma when ``loop_filter_level[0]`` and
-``loop_filter_level[1]`` are both 0, Cb when ``loop_filter_level[2]`` is 0, Cr when
-``loop_filter_level[3]`` is 0).
+whose own ``delta_lf`` then applies, so the left and above contexts hold levels. No plane is
+filtered when ``loop_filter_level[0]`` and ``loop_filter_level[1]`` are both 0. Otherwise Cb is
+not filtered when ``loop_filter_level[2]`` is 0, and Cr when ``loop_filter_level[3]`` is 0.
 
 Clamping after each step matters. With a frame level of 60, a segment feature of +10 and a
 reference delta of -4, AV1 clamps 70 to 63, scales the delta by 2 and gives 55, where a single

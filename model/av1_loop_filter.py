@@ -262,10 +262,12 @@ class FilterConfig:
             segment_features = [[(0, 0)] * 4 for _ in range(8)]
         self.segment_features = [list(row) for row in segment_features]
 
+    # With both luma levels at 0 the loop filter process does not run, so
+    # chroma stays off whatever its own levels are.
     def plane_enabled(self, plane):
-        if plane == 0:
-            return self.levels[0] != 0 or self.levels[1] != 0
-        return self.levels[plane + 1] != 0
+        if self.levels[0] == 0 and self.levels[1] == 0:
+            return False
+        return plane == 0 or self.levels[plane + 1] != 0
 
 
 def block_level(config, record, delta_lf, plane, direction):

@@ -406,7 +406,32 @@ def case_levels(folder):
                                      lambda sx, sy: random_records(rng, segments=8),
                                      delta_random)
         frames.append(frame)
-    return write_ordinary(folder, frames, mode_info, ["paired"] * len(variants))
+
+    # Luma level 0 beside a nonzero one, then both at 0 with chroma levels set
+    for number, levels in ((6, [0, 30, 30, 40]), (7, [0, 0, 30, 40])):
+        frame = new_frame(rng, number, 128, 128)
+        config = FilterConfig(number=number, width8=16, height8=16, levels=levels, sharpness=2)
+        mode_info += frame_mode_info(frame, config, lambda sx, sy: random_records(rng))
+        frames.append(frame)
+    mode_info += model.packet_beats(FilterConfig(number=8, width8=0, height8=0))
+
+    results = run_checked(frames, mode_info, ["paired"] * len(frames))
+    chroma_changed = [result.filtered_frame.planes[1:] != result.frame.planes[1:] for result in results[-2:]]
+    if chroma_changed != [True, False]:
+        raise AssertionError("levels: chroma of the last two frames changed %s" % chroma_changed)
+    if results[-1].filtered_frame.planes != results[-1].frame.planes:
+        raise AssertionError("levels: the frame with both luma levels at 0 is filtered")
+    unmended = model.FilterConfig.plane_enabled
+    model.FilterConfig.plane_enabled = lambda config, plane: (
+        config.levels[0] != 0 or config.levels[1] != 0 if plane == 0 else config.levels[plane + 1] != 0)
+    try:
+        old_rule = run_checked(frames[-1:], mode_info[-(model.PACKET_BEATS + 4 * 129 + model.PACKET_BEATS):],
+                               ["paired"])
+    finally:
+        model.FilterConfig.plane_enabled = unmended
+    if old_rule[0].filtered_frame.planes[1:] == frames[-1].planes[1:]:
+        raise AssertionError("levels: chroma levels 30 and 40 would change nothing in the last frame")
+    return write_ordinary(folder, frames, mode_info, ["paired"] * len(frames))
 
 
 def case_backpressure(folder):

@@ -230,11 +230,17 @@ def test_edges():
     check("both levels 0", grid[4][1:5], [0, 0, 0, 0])
 
     # Planes with zero frame levels stay off, whatever the deltas add
-    config = FilterConfig(width8=8, height8=8, levels=[0, 0, 0, 9], delta_lf_present=1)
+    config = FilterConfig(width8=8, height8=8, levels=[0, 5, 0, 9], delta_lf_present=1)
     deltas = [[(20, 20, 20, 20)]]
-    check("luma off", sum(map(sum, edge_grid(config, lambda r, c: Record(), 0, 0, deltas))), 0)
     check("Cb off", sum(map(sum, edge_grid(config, lambda r, c: Record(), 1, 1, deltas))), 0)
     check("Cr on", edge_grid(config, lambda r, c: Record(), 2, 1, deltas)[1][1], 1 << 6 | 29)
+
+    # Both luma levels at 0 switch chroma off too
+    config.levels = [0, 0, 30, 40]
+    for plane in range(3):
+        for direction in range(2):
+            check("all off plane %d direction %d" % (plane, direction),
+                  sum(map(sum, edge_grid(config, lambda r, c: Record(), plane, direction, deltas))), 0)
 
 
 def test_skip_block_edges():

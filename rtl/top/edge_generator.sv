@@ -290,11 +290,17 @@ module edge_generator (
   assign picture_edge = decode_vertical ? (column == 7'd0 && decode_column == 4'd0)
                                         : (row == 7'd0 && decode_row == 4'd0);
 
+  // No plane is filtered when both luma levels are 0; otherwise each chroma plane also
+  // needs its own level
+  logic frame_filtered;
+
+  assign frame_filtered = (filter_levels[5:0] != 6'd0) | (filter_levels[11:6] != 6'd0);
+
   always_comb begin
     case (decode_pass[2:1])
-      2'd0:    plane_enabled = (filter_levels[5:0] != 6'd0) | (filter_levels[11:6] != 6'd0);
-      2'd1:    plane_enabled = (filter_levels[17:12] != 6'd0);
-      default: plane_enabled = (filter_levels[23:18] != 6'd0);
+      2'd0:    plane_enabled = frame_filtered;
+      2'd1:    plane_enabled = frame_filtered & (filter_levels[17:12] != 6'd0);
+      default: plane_enabled = frame_filtered & (filter_levels[23:18] != 6'd0);
     endcase
   end
 
