@@ -287,10 +287,11 @@ discarded with its records, and the block looks on for the right header. A frame
 when a packet is at the head of the stream, so a late packet still pairs with its frame. A lost
 packet is followed by the next frame's packet or the closing packet (section 4.2), whose number
 leaves the frame unpaired. A frame with no packet at all behind it waits, and its pixels stall
-the pixel stream. A stream that breaks the order of
-section 4.2 (a packet while a paired frame still expects headers, fewer than 128 record beats
-before a header, a missing header) is not tested. The pixel stream still leaves whole and in
-order, and the filtering of that frame is not specified.
+the pixel stream. After a reset of one domain alone a frame that finds the stream empty is
+decided at once (section 6). A stream that breaks the order of section 4.2 (a packet while a
+paired frame still expects headers, fewer than 128 record beats before a header, a missing
+header) is not tested. The pixel stream still leaves whole and in order, and the filtering of
+that frame is not specified.
 
 5 Partition
 ===========
@@ -464,8 +465,9 @@ The table of each domain's reset alone follows.
    * - pixel_out
      - ``pixel_out_valid`` low from the fourth core_clk edge after the pin falls. Output already sent
        is a prefix of the expected output. A unit cut off is not resumed.
-     - Not affected. The frame in flight leaves with superblocks 0 to K-1 filtered and K to
-       S-1 unfiltered, for one K in 0..S (S its superblock count).
+     - Not affected. Each frame whose start beat was taken before the pin fell and whose mode
+       info is not complete leaves with superblocks 0 to K-1 filtered and K to S-1
+       unfiltered, for one K in 0..S of its own (S its superblock count).
    * - mode_info
      - ``mode_info_ready`` low, because the FIFO write side is also held in reset. It rises
        only when both sides are out of reset.
@@ -475,11 +477,25 @@ The table of each domain's reset alone follows.
        at 0.
      - The FIFO contents and the mode info of the frame in flight.
    * - afterwards
-     - Frames pair by section 4.6. Records that arrive without their packet are discarded.
+     - The mode-info source goes on with its stream, and the rest of a packet that the reset
+       cut is discarded. Frames pair by section 4.6. Records that arrive without their packet
+       are discarded.
      - Frames pair by section 4.6. Filtering resumes with the next frame whose packet
-       arrives after the reset.
+       reaches the block before the block turns to the frame (below).
 
-Both pins low together reset the whole block. Inside the block the entropy-side reset is held
+After a reset of one domain alone no source owes the block another packet. Until the first
+beat of a configuration packet reaches the head of the mode-info stream, a frame passes
+unfiltered instead of waiting if the stream is empty, or holds only the rest of a packet that
+the reset cut, when the block turns to the frame. The block turns to a frame a few cycles
+after its start beat is taken, or later, once the frame before it has taken its mode info or
+passed. A frame that finds header or record beats discards them and waits for the packet
+behind them. A frame that waits for its packet when an entropy reset
+flushes the stream passes unfiltered too. Once a packet has reached the head, frames wait for
+their packets as section 4.6 states.
+
+Both pins low together reset the whole block, and frames then wait for their packets as after
+power-up. Because of the synchronizers, a pin that falls within three core_clk cycles after the
+other rises may count as low together with it. Inside the block the entropy-side reset is held
 while either pin is low. The partitions leave reset together, two cycles after the top's core
 logic, because the reset passes one register under each partition and one at the engine's pin.
 
@@ -608,7 +624,8 @@ checks the beat counts. The runs are listed below.
      - All transform and block sizes, skip, reference and segment mix.
 
 Five further runs take up cases of the second design review (Broom-LF Design Review, section
-3), and ``level_steps`` follows them. Sign-off runs them as a second bench of the same top.
+3), and ``level_steps`` and three runs of a reset of one domain alone follow them. Sign-off
+runs them as a second bench of the same top.
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +651,22 @@ Five further runs take up cases of the second design review (Broom-LF Design Rev
    * - reset_timing
      - Both reset pins falling a quarter period after a clock edge with valid held high.
        Checks the latencies of section 6 and a beat offered in the first cycle after each
-       release.
+       release. Two frames have started when the entropy reset falls, and each leaves with
+       a cut of its own.
    * - level_steps
      - Two 192 x 64 frames of 4x4 checks at levels with bit 1 set, whose steps each level
        filters and the same level without bit 1 does not, so bit 1 of each edge level decides
        the output.
+   * - core_reset_drained
+     - A core reset after every mode-info beat and the closing packet are taken, cutting the
+       second frame's output. That frame is sent again with no mode info and leaves
+       unfiltered.
+   * - entropy_reset_closing
+     - An entropy reset that flushes the closing packet of a frame whose packet was lost.
+       That frame, sent 20 cycles after the release with no mode info, leaves unfiltered.
+   * - entropy_reset_at_start
+     - ``entropy_rst_n`` falling in the core cycle that takes a frame's start beat while its
+       packet waits at the head of the stream. The frame leaves with a cut of its own.
 
 Every run checks that ``pixel_in_ready`` changes only at a rising edge of ``core_clk`` and
 ``mode_info_ready`` only at a rising edge of ``entropy_clk``.

@@ -252,8 +252,12 @@ def _skip_to_packet(tokens, position):
     return position
 
 
-def pair_frames(frames, tokens):
+def pair_frames(frames, tokens, alone_reset=False):
     """Pair each frame with a packet and records by the rules of frame numbers.
+
+    alone_reset: the stream follows a reset of one domain alone. Until a packet
+    reaches the head, a frame whose start finds the stream empty (here: all of
+    it taken) passes unfiltered with the outcome "nothing_owed".
 
     Returns one FrameModeInfo per frame. Streams outside the interface rules
     (a frame that would wait forever, a packet inside a paired frame's
@@ -264,6 +268,9 @@ def pair_frames(frames, tokens):
     for frame in frames:
         info = FrameModeInfo(frame)
         results.append(info)
+        if alone_reset and position == len(tokens):
+            info.outcome = "nothing_owed"
+            continue
 
         # Wait for a packet at the head
         while True:
@@ -272,6 +279,7 @@ def pair_frames(frames, tokens):
                 raise ValueError("frame %d waits for a packet forever" % frame.number)
             config = tokens[position].value
             distance = (config.number - frame.number) % 16
+            alone_reset = False
 
             # A closing packet (size 0) pairs with no frame. At the frame of its
             # own number it is dropped like a stale one, so that frame's own
@@ -451,13 +459,15 @@ class FrameResult:
                 for sy in range(self.frame.rows) for sx in range(self.frame.columns)]
 
 
-def run(frames, mode_info, unfiltered_from=None):
+def run(frames, mode_info, unfiltered_from=None, alone_reset=False):
     """Model the block for a list of Frames and a mode-info beat list.
 
     unfiltered_from maps a frame's index in the list to K: superblocks K and
     later of that frame leave unfiltered, as after an entropy reset.
+    alone_reset: the frames and the stream follow a reset of one domain alone
+    (pair_frames).
     """
-    infos = pair_frames(frames, parse_mode_info(mode_info))
+    infos = pair_frames(frames, parse_mode_info(mode_info), alone_reset)
     results = []
     for index, (frame, info) in enumerate(zip(frames, infos)):
         if unfiltered_from and index in unfiltered_from:

@@ -45,15 +45,16 @@ def write_counts(path, numbers):
 
 
 # Steps of a scripted case, one line each: {step[63:60], a[59:40], b[39:20], c[19:0]}
-STEP_SEND = 1           # input open to pixel beat a, mode info to beat b
-STEP_WAIT_IN = 2        # until a pixel and b mode-info beats are taken
-STEP_WAIT_OUT = 3       # until a output beats are seen
-STEP_DELAY = 4          # a core cycles
-STEP_CORE_RESET = 5     # core reset, then phase a
-STEP_ENTROPY_RESET = 6  # entropy reset, then mode info from beat a
-STEP_HOLD_VALID = 7     # a = 1: valid stays high through a reset
-STEP_TAKEN_BEFORE = 8   # pixel beats 0..a-1 all taken before output unit b ends
-STEP_PHASE = 15         # first pixel, mode-info and output beat of a phase
+STEP_SEND = 1              # input open to pixel beat a, mode info to beat b
+STEP_WAIT_IN = 2           # until a pixel and b mode-info beats are taken
+STEP_WAIT_OUT = 3          # until a output beats are seen
+STEP_DELAY = 4             # a core cycles
+STEP_CORE_RESET = 5        # core reset, then phase a
+STEP_ENTROPY_RESET = 6     # entropy reset, then mode info from beat a
+STEP_HOLD_VALID = 7        # a = 1: valid stays high through a reset
+STEP_TAKEN_BEFORE = 8      # pixel beats 0..a-1 all taken before output unit b ends
+STEP_ENTROPY_RESET_AT = 9  # entropy reset as pixel beat a is taken, then mode info from beat b
+STEP_PHASE = 15            # first pixel, mode-info and output beat of a phase
 
 
 def step(kind, a=0, b=0, c=0):
@@ -240,8 +241,8 @@ def new_frame(rng, number, width, height, **fill):
 # Case assembly
 # -----------------------------------------------------------------------------
 
-def run_checked(frames, mode_info, outcomes, unfiltered_from=None):
-    results = model.run(frames, mode_info, unfiltered_from)
+def run_checked(frames, mode_info, outcomes, unfiltered_from=None, alone_reset=False):
+    results = model.run(frames, mode_info, unfiltered_from, alone_reset)
     found = [result.outcome for result in results]
     if found != outcomes:
         raise AssertionError("pairing outcomes %s, expected %s" % (found, outcomes))
@@ -842,23 +843,29 @@ def case_reset_lost_packet(folder):
 def case_reset_timing(folder):
     """Core reset and then entropy reset, each falling a quarter period after an
     edge while valid is high, and the next beats offered in the first cycle
-    after release."""
+    after release. Frames 2 and 3 have both started when the entropy reset
+    falls, so the case lists every cut of the two. Frame 4 follows with its
+    own packet, which it finds behind any mode info that frame 3 left."""
     rng = random.Random(1017)
     sizes = [(128, 128), (192, 128), (192, 128), (128, 64)]
     frames = [new_frame(rng, k, width, height) for k, (width, height) in enumerate(sizes)]
     mode_infos = [frame_mode_info(frame, random_config(rng, frame.number, frame.width8, frame.height8),
                                   lambda sx, sy: random_records(rng)) for frame in frames]
+    frames.append(new_frame(rng, 4, 128, 64))
+    mode_infos.append(frame_mode_info(frames[4], random_config(rng, 4, 16, 8), lambda sx, sy: random_records(rng)))
 
     phase1_in = all_in(frames[:2])
     phase1_mi = mode_infos[0] + mode_infos[1]
     phase1_out = all_out(run_checked(frames[:2], phase1_mi, ["paired", "paired"]))
 
-    # Frame 2 is in flight at the entropy reset, and P(3) follows the release
+    # P(3) follows the release of the entropy reset
     phase2_in = all_in(frames[2:])
-    phase2_mi = mode_infos[2] + mode_infos[3]
-    phase2_results = run_checked(frames[2:], phase2_mi, ["paired", "paired"])
-    variants = [all_out(run_checked(frames[2:], phase2_mi, ["paired", "paired"], {0: cut}))[
-        :len(phase2_results[0].pixel_out())] for cut in range(frames[2].superblocks + 1)]
+    phase2_mi = mode_infos[2] + mode_infos[3] + mode_infos[4]
+    outcomes = ["paired"] * 3
+    phase2_results = run_checked(frames[2:], phase2_mi, outcomes)
+    cut_beats = len(phase2_results[0].pixel_out()) + len(phase2_results[1].pixel_out())
+    variants = [all_out(run_checked(frames[2:], phase2_mi, outcomes, {0: cut2, 1: cut3}))[:cut_beats]
+                for cut2 in range(frames[2].superblocks + 1) for cut3 in range(frames[3].superblocks + 1)]
 
     pixel_in = phase1_in + phase2_in
     mode_info = phase1_mi + phase2_mi
@@ -885,6 +892,7 @@ def case_reset_timing(folder):
 SWEEP_BASE_DELAY = 374
 SWEEP_DELAY_STEP = 1
 SWEEP_CUT_PHASES = 9
+SWEEP_PACKET_LEAD = 16
 
 
 def case_reset_sweep(folder):
@@ -907,6 +915,13 @@ def case_reset_sweep(folder):
         phases.append((len(pixel_in), len(mode_info), len(pixel_out)))
         pixel_in += all_in(frames)
         mode_info += phase_mi
+
+        # After a core reset alone the first frame is filtered only if its packet
+        # reaches the block before the frame starts
+        if phase > 0:
+            steps += [step(STEP_SEND, phases[-1][0], len(mode_info)),
+                      step(STEP_WAIT_IN, phases[-1][0], phases[-1][1] + model.PACKET_BEATS),
+                      step(STEP_DELAY, SWEEP_PACKET_LEAD)]
         steps.append(step(STEP_SEND, len(pixel_in), len(mode_info)))
         if phase < SWEEP_CUT_PHASES:
             steps += [step(STEP_WAIT_IN, len(pixel_in), phases[-1][1]),
@@ -914,6 +929,105 @@ def case_reset_sweep(folder):
                       step(STEP_CORE_RESET, phase + 1)]
         pixel_out += phase_out
     return write_scripted(folder, pixel_in, mode_info, pixel_out, phases, steps)
+
+
+# Output beats of the second frame seen before the core reset of core_reset_drained,
+# half of its first unit
+DRAINED_RESET_BEATS = 192
+
+
+def case_core_reset_drained(folder):
+    """Two 128x64 frames and a closing packet, all mode info taken before the
+    core reset cuts the second frame's output. The second frame is then sent
+    again with no mode info behind it and must pass unfiltered."""
+    rng = random.Random(1020)
+    frames = [new_frame(rng, 2 + k, 128, 64) for k in range(2)]
+    mode_info = []
+    for frame in frames:
+        mode_info += frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                     lambda sx, sy: random_records(rng))
+    mode_info += model.packet_beats(FilterConfig(number=4, width8=0, height8=0))
+    phase1_results = run_checked(frames, mode_info, ["paired", "paired"])
+    resent = run_checked(frames[1:], [], ["nothing_owed"], alone_reset=True)
+    if resent[0].pixel_out() == phase1_results[1].pixel_out():
+        raise AssertionError("core_reset_drained: the second frame is the same filtered")
+
+    phase1_in = all_in(frames)
+    phase1_out = all_out(phase1_results)
+    pixel_in = phase1_in + all_in(frames[1:])
+    phases = [(0, 0, 0), (len(phase1_in), len(mode_info), len(phase1_out))]
+    first_out = len(phase1_results[0].pixel_out())
+    steps = [step(STEP_SEND, len(phase1_in), len(mode_info)),
+             step(STEP_WAIT_IN, len(phase1_in), len(mode_info)),
+             step(STEP_WAIT_OUT, first_out + DRAINED_RESET_BEATS),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, phase1_out + all_out(resent), phases, steps)
+
+
+def case_entropy_reset_closing(folder):
+    """A 128x64 frame and a closing packet, whose number tells that the next
+    frame's packet is lost. An entropy reset flushes the closing packet, and
+    the next frame, sent after it with no mode info, must pass unfiltered."""
+    rng = random.Random(1021)
+    frames = [new_frame(rng, 6 + k, 128, 64) for k in range(2)]
+    mode_info = frame_mode_info(frames[0], random_config(rng, 6, 16, 8),
+                                lambda sx, sy: random_records(rng))
+    mode_info += model.packet_beats(FilterConfig(number=8, width8=0, height8=0))
+    first = run_checked(frames[:1], mode_info, ["paired"])
+    second = run_checked(frames[1:], [], ["nothing_owed"], alone_reset=True)
+
+    # With its packet the second frame would leave filtered
+    lost_mode_info = frame_mode_info(frames[1], random_config(rng, 7, 16, 8),
+                                     lambda sx, sy: random_records(rng))
+    if run_checked(frames[1:], lost_mode_info, ["paired"])[0].pixel_out() == second[0].pixel_out():
+        raise AssertionError("entropy_reset_closing: the second frame is the same filtered")
+
+    first_in = len(model.pixel_in_beats(frames[0]))
+    pixel_in = all_in(frames)
+    steps = [step(STEP_SEND, first_in, len(mode_info)),
+             step(STEP_WAIT_IN, first_in, len(mode_info)),
+             step(STEP_WAIT_OUT, len(first[0].pixel_out())),
+             step(STEP_ENTROPY_RESET, len(mode_info)),
+             step(STEP_DELAY, 20),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(first + second), [(0, 0, 0)], steps)
+
+
+# Core cycles that the second frame's packet of entropy_reset_at_start waits at the
+# head of the stream before the frame starts
+AT_START_WAIT_CYCLES = 300
+
+
+def case_entropy_reset_at_start(folder):
+    """Two 128x64 frames. The second frame's packet waits at the head of the
+    stream, with as many of its superblocks behind it as the FIFO holds, and
+    entropy_rst_n falls in the core cycle that takes the frame's start beat.
+    Nothing is sent after the reset, so the frame leaves with any number of
+    its superblocks filtered."""
+    rng = random.Random(1022)
+    frames = [new_frame(rng, 9 + k, 128, 64) for k in range(2)]
+    mode_infos = [frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                  lambda sx, sy: random_records(rng)) for frame in frames]
+    mode_info = mode_infos[0] + mode_infos[1]
+    results = run_checked(frames, mode_info, ["paired", "paired"])
+    variants = [all_out(run_checked(frames[1:], mode_infos[1], ["paired"], {0: cut}))
+                for cut in range(frames[1].superblocks + 1)]
+    if len(set(map(tuple, variants))) != len(variants):
+        raise AssertionError("entropy_reset_at_start: two variants of the second frame are the same")
+
+    first_in = len(model.pixel_in_beats(frames[0]))
+    first_out = len(results[0].pixel_out())
+    pixel_in = all_in(frames)
+    steps = [step(STEP_SEND, first_in, len(mode_infos[0])),
+             step(STEP_WAIT_OUT, first_out),
+             step(STEP_SEND, first_in, len(mode_info)),
+             step(STEP_WAIT_IN, first_in, len(mode_infos[0]) + model.PACKET_BEATS),
+             step(STEP_DELAY, AT_START_WAIT_CYCLES),
+             step(STEP_SEND, len(pixel_in), len(mode_info)),
+             step(STEP_ENTROPY_RESET_AT, first_in, len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(results), [(0, 0, 0)], steps, variants,
+                          first_out)
 
 
 CASES = {
@@ -936,6 +1050,9 @@ CASES = {
     "reset_timing": case_reset_timing,
     "reset_sweep": case_reset_sweep,
     "level_steps": case_level_steps,
+    "core_reset_drained": case_core_reset_drained,
+    "entropy_reset_closing": case_entropy_reset_closing,
+    "entropy_reset_at_start": case_entropy_reset_at_start,
 }
 
 
@@ -954,7 +1071,7 @@ def main():
             if entry.endswith(".hex"):
                 os.remove(os.path.join(folder, entry))
         counts = CASES[name](folder)
-        print("%-18s %s" % (name, " ".join(str(n) for n in counts)))
+        print("%-22s %s" % (name, " ".join(str(n) for n in counts)))
 
 
 if __name__ == "__main__":

@@ -343,8 +343,8 @@ def test_packets():
 # Pairing of frames and packets
 # -----------------------------------------------------------------------------
 
-def pairing(frame_list, beats):
-    return [info.outcome for info in model.pair_frames(frame_list, model.parse_mode_info(beats))]
+def pairing(frame_list, beats, alone_reset=False):
+    return [info.outcome for info in model.pair_frames(frame_list, model.parse_mode_info(beats), alone_reset)]
 
 
 def test_pairing():
@@ -396,6 +396,24 @@ def test_pairing():
     except ValueError:
         waited = True
     check("only a closing packet waits forever", waited, True)
+
+    # After a reset of one domain alone a frame that finds the stream empty passes,
+    # and once a packet has reached the head the frames wait again.
+    check("empty after a reset alone", pairing([frame(3), frame(4)], [], True),
+          ["nothing_owed", "nothing_owed"])
+    check("packet after a reset alone", pairing([frame(3)], packet(3) + superblock(3), True), ["paired"])
+    try:
+        pairing([frame(3), frame(5)], packet(4, 0, 0), True)
+        waited = False
+    except ValueError:
+        waited = True
+    check("a packet at the head ends the rule", waited, True)
+    try:
+        pairing([frame(3)], superblock(2), True)
+        waited = False
+    except ValueError:
+        waited = True
+    check("records at the head are owed a packet", waited, True)
 
 
 # -----------------------------------------------------------------------------

@@ -73,13 +73,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ============================================================================
 
 # The design's twelve runs, and the runs of the second design review as a
-# second bench of the same top. The design's bench is full, so reset_sweep
-# and level_steps stand here too.
+# second bench of the same top. The design's bench is full, so reset_sweep,
+# level_steps and the runs of a reset of one domain alone stand here too.
 [[extra_bench]]
 top      = "broom_lf_tb"
 files    = ["tb/broom_lf_tb.sv"]
 plusargs = ["+test=column_order", "+test=late_packet", "+test=skip_edges", "+test=reset_lost_packet",
-            "+test=reset_timing", "+test=reset_sweep", "+test=level_steps"]
+            "+test=reset_timing", "+test=reset_sweep", "+test=level_steps", "+test=core_reset_drained",
+            "+test=entropy_reset_closing", "+test=entropy_reset_at_start"]
 
 # ============================================================================
 # Crossings

@@ -18,7 +18,7 @@ module broom_lf_tb;
   localparam int  MAX_VARIANTS         = 64;
   localparam int  MAX_UNITS            = 1024;
   localparam int  MAX_COUNTS           = 16;
-  localparam int  MAX_SCRIPT_LINES     = 64;
+  localparam int  MAX_SCRIPT_LINES     = 128;
   localparam int  MAX_PHASES           = 16;
   localparam int  MAX_RESETS           = 16;
   localparam int  SCAN_BITS            = broom_lf_pkg::SCAN_CHAINS;
@@ -43,15 +43,16 @@ module broom_lf_tb;
   localparam int  READY_FAULT_MESSAGES       = 4;
 
   // Script steps of a scripted case
-  localparam int  STEP_SEND          = 1;
-  localparam int  STEP_WAIT_IN       = 2;
-  localparam int  STEP_WAIT_OUT      = 3;
-  localparam int  STEP_DELAY         = 4;
-  localparam int  STEP_CORE_RESET    = 5;
-  localparam int  STEP_ENTROPY_RESET = 6;
-  localparam int  STEP_HOLD_VALID    = 7;
-  localparam int  STEP_TAKEN_BEFORE  = 8;
-  localparam int  STEP_PHASE         = 15;
+  localparam int  STEP_SEND             = 1;
+  localparam int  STEP_WAIT_IN          = 2;
+  localparam int  STEP_WAIT_OUT         = 3;
+  localparam int  STEP_DELAY            = 4;
+  localparam int  STEP_CORE_RESET       = 5;
+  localparam int  STEP_ENTROPY_RESET    = 6;
+  localparam int  STEP_HOLD_VALID       = 7;
+  localparam int  STEP_TAKEN_BEFORE     = 8;
+  localparam int  STEP_ENTROPY_RESET_AT = 9;
+  localparam int  STEP_PHASE            = 15;
 
   // ==========================================================================
   // DUT
@@ -1043,6 +1044,28 @@ module broom_lf_tb;
     note_release(1'b0, -1, mode_next);
   endtask
 
+  // The pin falls a quarter core period after the edge that takes pixel beat
+  // pixel_beat, so the reset and that beat meet in one core cycle. The beat must
+  // not have been taken before the step starts.
+  task automatic script_entropy_reset_at(input int pixel_beat, input int mode_beat);
+    wait (pixel_taken_ns[pixel_beat] >= 0.0);
+    if ($realtime != pixel_taken_ns[pixel_beat]) begin
+      fail($sformatf("pixel beat %0d was taken at %.3f ns, before the entropy reset step", pixel_beat,
+                     pixel_taken_ns[pixel_beat]));
+    end
+    #(core_quarter_ns);
+    entropy_rst_n = 1'b0;
+    $display("entropy_rst_n falls at %.3f ns, %.3f ns after pixel beat %0d was taken, after %0d mode-info and %0d output beats",
+             $realtime, $realtime - pixel_taken_ns[pixel_beat], pixel_beat, mode_next, out_next);
+    hold_reset();
+
+    mode_next = mode_beat;
+    @(posedge entropy_clk);
+    #(entropy_quarter_ns);
+    entropy_rst_n = 1'b1;
+    note_release(1'b0, -1, mode_next);
+  endtask
+
   task automatic note_release(input bit core, input int pixel_beat, input int mode_beat);
     if (resets_done == MAX_RESETS) begin
       fail("too many resets in the script");
@@ -1054,16 +1077,24 @@ module broom_lf_tb;
     resets_done++;
   endtask
 
-  // First accesses after each reset, in periods of the port's clock after release
+  // First accesses after each reset, in periods of the port's clock after release.
+  // A case may send no mode info after a reset.
   task automatic report_releases();
-    real pixel_ns;
-    real mode_ns;
+    real   pixel_ns;
+    real   mode_ns;
+    string mode_note;
 
     for (int r = 0; r < resets_done; r++) begin
-      mode_ns = mode_taken_ns[reset_mode[r]];
-      if (mode_ns < reset_release_ns[r]) begin
-        fail($sformatf("mode-info beat %0d, the first after reset %0d, was not taken after the release",
-                       reset_mode[r], r));
+      if (reset_mode[r] < mode_stop) begin
+        mode_ns = mode_taken_ns[reset_mode[r]];
+        if (mode_ns < reset_release_ns[r]) begin
+          fail($sformatf("mode-info beat %0d, the first after reset %0d, was not taken after the release",
+                         reset_mode[r], r));
+        end
+        mode_note = $sformatf("first mode-info beat %.2f entropy periods later",
+                              (mode_ns - reset_release_ns[r]) / ENTROPY_PERIOD_NS);
+      end else begin
+        mode_note = "no mode-info beat sent after it";
       end
       if (reset_is_core[r]) begin
         pixel_ns = pixel_taken_ns[reset_pixel[r]];
@@ -1072,12 +1103,9 @@ module broom_lf_tb;
                          reset_pixel[r], r));
         end
         $display("core reset released at %.3f ns: first pixel beat taken %.2f core periods later, %s",
-                 reset_release_ns[r], (pixel_ns - reset_release_ns[r]) / core_period_ns,
-                 $sformatf("first mode-info beat %.2f entropy periods later",
-                           (mode_ns - reset_release_ns[r]) / ENTROPY_PERIOD_NS));
+                 reset_release_ns[r], (pixel_ns - reset_release_ns[r]) / core_period_ns, mode_note);
       end else begin
-        $display("entropy reset released at %.3f ns: first mode-info beat taken %.2f entropy periods later",
-                 reset_release_ns[r], (mode_ns - reset_release_ns[r]) / ENTROPY_PERIOD_NS);
+        $display("entropy reset released at %.3f ns: %s", reset_release_ns[r], mode_note);
       end
     end
   endtask
@@ -1130,6 +1158,9 @@ module broom_lf_tb;
         end
         STEP_TAKEN_BEFORE: begin
           taken_before(a, b);
+        end
+        STEP_ENTROPY_RESET_AT: begin
+          script_entropy_reset_at(a, b);
         end
         default: begin
           fail($sformatf("script line %0d has step %0d", line, step));
@@ -1339,7 +1370,8 @@ module broom_lf_tb;
         if (step_field(line, 0) == STEP_DELAY) begin
           script_cycles += step_field(line, 1);
         end
-        if (step_field(line, 0) == STEP_CORE_RESET || step_field(line, 0) == STEP_ENTROPY_RESET) begin
+        if (step_field(line, 0) == STEP_CORE_RESET || step_field(line, 0) == STEP_ENTROPY_RESET
+            || step_field(line, 0) == STEP_ENTROPY_RESET_AT) begin
           script_cycles += 2 * RESET_ENTROPY_CYCLES;
         end
       end

@@ -148,6 +148,31 @@ module packet_decoder (
   assign beat_ignored = head_valid & (head_kind == KIND_IGNORED);
   assign seek_take    = head_valid & (head_kind == KIND_PACKET) & (head_index == 4'd0);
 
+  // After a reset of one domain alone no source owes the block another packet. Until the
+  // first beat of a packet reaches the head of the stream, a frame whose start finds the
+  // stream empty, or finds the rest of a packet that the reset cut, passes unpaired. A reset
+  // is alone when it begins while the other domain is out of reset; both domains in reset at
+  // once reset the whole block, and frames then wait for their packets as after power-up.
+  logic core_reset_seen;
+  logic entropy_reset_seen;
+  logic no_packet_since_reset;
+  logic nothing_owed;
+
+  always_ff @(posedge clk) begin
+    core_reset_seen    <= reset;
+    entropy_reset_seen <= entropy_reset_core;
+    if (reset && entropy_reset_core) begin
+      no_packet_since_reset <= 1'b0;
+    end else if ((reset && !core_reset_seen) || (entropy_reset_core && !entropy_reset_seen)) begin
+      no_packet_since_reset <= 1'b1;
+    end else if (seek_take) begin
+      no_packet_since_reset <= 1'b0;
+    end
+  end
+
+  assign nothing_owed = no_packet_since_reset
+                      & (~head_valid | (head_kind == KIND_PACKET && head_index != 4'd0));
+
   always_comb begin
     head_pop = 1'b0;
     case (state)
@@ -219,7 +244,7 @@ module packet_decoder (
       case (state)
         IDLE: begin
           if (pending_valid) begin
-            state          <= SEEK;
+            state          <= nothing_owed ? TOKEN : SEEK;
             current_paired <= 1'b0;
             lost           <= 1'b0;
             column         <= '0;
@@ -240,6 +265,10 @@ module packet_decoder (
               state    <= TOKEN;
               complete <= 1'b0;
             end
+          end else if (entropy_reset_core) begin
+            // The stream is flushed under the waiting frame
+            state    <= TOKEN;
+            complete <= 1'b0;
           end
         end
 
