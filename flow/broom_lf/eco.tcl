@@ -125,7 +125,9 @@ proc read_via_parasitics {} {
 file delete $results/6_1_vias.log
 read_via_parasitics
 
+# Port buffers are held by dont_touch, which refuses a new master
 proc faster_twin {inst} {
+    if {[$inst isDoNotTouch]} { return NULL }
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} { return NULL }
     if {[regexp $::physical $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} { return NULL }

@@ -68,3 +68,17 @@ foreach {name share patterns} [list \
     set x0 [expr {$core_x0 + $share * $core_w - $link_guide_w / 2}]
     guide $name $x0 $guide_y0 [expr {$x0 + $link_guide_w}] $guide_y1 $patterns
 }
+
+# The dispatcher's valid register of each engine drives only that engine's
+# pixel_in_valid pin, which the partition needs 178 ps before its clock at
+# SS. Placed by the dispatcher, the register of u_engine3 reached the pin
+# through 20 repeaters and missed setup by 8.7 ps after the ECO. Each starts
+# beside its pin instead, so the long wire moves to the register's input,
+# where only the flop's own setup applies.
+foreach k {0 1 2 3} {
+    set pin_box [[[[ord::get_db_block] findInst u_engine$k] findITerm pixel_in_valid] getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set x0 [expr {$pin_x - $link_guide_w / 2}]
+    guide engine_valid_$k $x0 $guide_y0 [expr {$x0 + $link_guide_w}] $guide_y1 \
+        [list "u_dispatcher.engine_pixel_valid\\\[$k\\\]*"]
+}
