@@ -301,13 +301,16 @@ for {set round 0} {$round < 3} {incr round} {
 # Clock trim
 # ----------------------------------------------------------------------------
 
-# Read flat at SS, the routed top's registers arrived from 798 to 908 ps and
-# the partitions' from 837 to 905 ps, so their earliest leaves set the spread
-# across both levels, which must stay within 100 ps. Each leaf whose earliest
-# register comes more than the trim window ahead of the top's mean gets a
-# delay buffer ahead of its driver. A leaf whose registers launch paths with
-# less setup slack than the buffer would take keeps its place, and so does
-# one whose latest register would pass the ceiling. Buffers whose registers
+# Read flat at SS, the routed top's registers once arrived from 798 to 908 ps
+# and the partitions' from 837 to 905 ps, so the top's earliest leaves set the
+# spread across both levels, which must stay within 100 ps. Each leaf whose
+# earliest register comes more than the trim spread ahead of the top's latest
+# register gets a delay buffer ahead of its driver. A floor set from the mean
+# instead trimmed leaves that set no spread, and their buffers made the top's
+# latest registers later still (977.9 ps against the partitions' earliest at
+# 861.0 ps, read flat). A leaf whose registers launch paths with less setup
+# slack than the buffer would take keeps its place, and so does one whose
+# latest register would pass the top's latest. Buffers whose registers
 # still end short of the setup margin once timed are taken out again. The
 # paths that the later clock leaves short of hold get hold cells once the
 # buffers are routed.
@@ -372,12 +375,10 @@ proc untrim {buffer} {
 set groups [leaf_groups $clock_trim_clock]
 set all_arrivals {}
 dict for {driver members} $groups { lappend all_arrivals {*}[lmap member $members {lindex $member 1}] }
-set mean    [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
-set floor   [expr {$mean - $clock_trim_window}]
-set ceiling [expr {$mean + $clock_trim_ceiling}]
-puts [format "Clock trim: %d registers on %d leaves at %s from %.1f to %.1f ps, mean %.1f, floor %.1f" \
-    [llength $all_arrivals] [dict size $groups] $corner [tcl::mathfunc::min {*}$all_arrivals] \
-    [tcl::mathfunc::max {*}$all_arrivals] $mean $floor]
+set ceiling [tcl::mathfunc::max {*}$all_arrivals]
+set floor   [expr {$ceiling - $clock_trim_spread}]
+puts [format "Clock trim: %d registers on %d leaves at %s from %.1f to %.1f ps, floor %.1f" \
+    [llength $all_arrivals] [dict size $groups] $corner [tcl::mathfunc::min {*}$all_arrivals] $ceiling $floor]
 
 set setup_floor [expr {min($via_setup_margin, [worst_slack -max])}]
 set hold_floor  [expr {min($vt_hold_margin, [worst_slack -min])}]

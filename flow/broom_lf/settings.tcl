@@ -173,8 +173,7 @@ set slow_net_buffer     BUFx12f_ASAP7_75t_L   ;# halfway along a net still over 
 set clock_trim_clock    core_clk
 set clock_trim_buffer   BUFx4_ASAP7_75t_R
 set clock_trim_step     30      ;# ps, the buffer's delay at SS, for the ceiling
-set clock_trim_window   14      ;# ps, leaves whose earliest register comes further ahead of the mean
-set clock_trim_ceiling  40      ;# ps, latest register of a trimmed leaf after the mean
+set clock_trim_spread   86      ;# ps, leaves whose earliest register comes further ahead of the latest
 set clock_trim_setup_room 40    ;# ps, least setup slack of the paths a trimmed leaf launches
 
 # ----------------------------------------------------------------------------
