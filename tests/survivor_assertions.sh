@@ -12,6 +12,7 @@
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
+root=$PWD
 
 work=build/checks/survivor_assertions
 rm -rf "$work"
@@ -69,15 +70,7 @@ EOF
 # $1 copy folder
 build_bench() {
     local sources
-    sources=$(cd "$1" && python3 -B -c '
-import json, tomllib
-design = json.load(open("designs/lf_engine.json"))
-with open("signoff/lf_engine.toml", "rb") as handle:
-    signoff = tomllib.load(handle)
-files = list(design["files"])
-for macro in signoff.get("macro", []):
-    files += macro["model"]
-print("\n".join(files))') || return 1
+    sources=$(cd "$1" && python3 -B "$root/tests/survivors/partition_sources.py") || return 1
     # shellcheck disable=SC2086
     (cd "$1" && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module lf_engine_pins_tb -Mdir obj $sources tests/unit/asap7_cell_models.sv \

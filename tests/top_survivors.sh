@@ -149,7 +149,7 @@ compare column_state_control 1 "$out/control/line_column_state_mutant.sv"
 # Edge-word pool and return queue in the top bench
 # ----------------------------------------------------------------------------
 
-echo "Top bench with the monitors of mutants 8 and 92:"
+echo "Top bench with the monitors of mutants 8, 18 and 92:"
 
 runs=$(python3 -B - <<'EOF'
 import json
@@ -171,7 +171,8 @@ sources=$(python3 -B -c 'import json; print(" ".join(json.load(open("design.json
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module broom_lf_tb -Mdir "$out/bench" \
     $sources tb/models/*.sv tests/unit/asap7_cell_models.sv tb/broom_lf_tb.sv \
-    tests/survivors/loader_pool_monitor.sv tests/survivors/return_queue_monitor.sv > "$out/bench.log" 2>&1 \
+    tests/survivors/loader_pool_monitor.sv tests/survivors/return_queue_monitor.sv \
+    tests/survivors/west_steer_monitor.sv > "$out/bench.log" 2>&1 \
     || { grep -m5 '%Error' "$out/bench.log"; echo "  the bench did not build, see $out/bench.log"; exit 1; }
 
 failed_runs=0
@@ -179,8 +180,8 @@ for run in $runs; do
     log=$out/run_$run.log
     timeout 600 "$out/bench/Vbroom_lf_tb" +test="$run" > "$log" 2>&1 < /dev/null
     status=$?
-    if grep -q '^\(POOL\|RETURNS\) FAIL' "$log"; then
-        echo "  $run: $(grep -m1 '^\(POOL\|RETURNS\) FAIL' "$log")"
+    if grep -q '^\(POOL\|RETURNS\|SECOND\) FAIL' "$log"; then
+        echo "  $run: $(grep -m1 '^\(POOL\|RETURNS\|SECOND\) FAIL' "$log")"
         failed_runs=$((failed_runs + 1))
     elif [ $status != 0 ] || ! grep -q '^BENCH PASS' "$log"; then
         echo "  $run: the run failed, see $log"
@@ -200,7 +201,17 @@ import sys
 
 wait, gap, words, later = 0, None, 0, 0
 largest, held, lead, beats, engine1_beats, slot_beats, queues = 0, 0, None, 0, 0, 0, 0
+engines, west_largest, overlaps, conflicts, on_one, steered = 0, 0, 0, 0, 0, 0
 for line in sys.stdin:
+    found = re.search(r"^STEER \S+: largest count (\d+), (\d+) cycles in one buffer, (\d+) conflicts, "
+                      r"(\d+) beats onto one entry, (\d+) steered writes", line)
+    if found:
+        engines += 1
+        west_largest = max(west_largest, int(found.group(1)))
+        overlaps += int(found.group(2))
+        conflicts += int(found.group(3))
+        on_one += int(found.group(4))
+        steered += int(found.group(5))
     found = re.search(r"longest wait (\d+) cycles, shortest gap between words with levels (-?\d+) cycles, "
                       r"(\d+) such words, (\d+) words in later slots", line)
     if found:
@@ -222,9 +233,10 @@ for line in sys.stdin:
             engine1_beats += int(found.group(5))
         slot_beats += int(found.group(6))
 print(wait, gap if gap is not None else 0, words, later, queues, largest, held, lead if lead is not None else 0,
-      beats, engine1_beats, slot_beats)
+      beats, engine1_beats, slot_beats, engines, west_largest, overlaps, conflicts, on_one, steered)
 ')
-    read -r longest shortest level_words later_words queues largest held lead beats engine1_beats slot_beats <<< "$summary"
+    read -r longest shortest level_words later_words queues largest held lead beats engine1_beats slot_beats \
+        engines west_largest overlaps conflicts on_one steered <<< "$summary"
     run_count=$(wc -w <<< "$runs")
 
     echo "Mutant 8, bit 25 of u_engine1.u_loader.slot_data[1] stuck at 0:"
@@ -246,6 +258,52 @@ print(wait, gap if gap is not None else 0, words, later, queues, largest, held, 
         echo "  $run_count runs: $beats beats returned ($engine1_beats by u_engine1), $slot_beats into a slot." \
              "A queue held $largest beat at most, a beat waited $held cycles at most, and ready had been high" \
              "for $lead cycles at least when a strip's first beat came."
+    fi
+fi
+
+# ----------------------------------------------------------------------------
+# Second entry of the west arrivals
+# ----------------------------------------------------------------------------
+
+# Mutant 18 shows only where a steered write takes the second entry. The
+# watch counts steered writes in every top-level run, and a copy of the
+# partition bench with the mutant in u_west_arrivals must stop on the
+# second-entry check of the same monitor file in paced_return, where the west
+# queue holds two entries.
+echo "Mutant 18, bit 42 of u_engine2.u_west_arrivals.second stuck at 0:"
+if [ $failed_runs != 0 ]; then
+    echo "  no watch, since a top-level run failed"
+elif [ "${engines:-0}" -ne $((4 * run_count)) ] || [ "${steered:-1}" -ne 0 ]; then
+    echo "  ${engines:-0} engines reported, $((4 * run_count)) needed, with ${steered:-no} steered writes and" \
+         "a west queue of ${west_largest:-no} entries at most"
+    failed=1
+else
+    echo "  $run_count runs: the west queue held $west_largest entries at most; $on_one west beats came" \
+         "while one entry was queued, both strips arrived into one buffer in $overlaps cycles, with" \
+         "$conflicts conflicts on a bank and $steered steered writes"
+fi
+
+copy=$out/second_entry
+mkdir -p "$copy"
+tar cf - rtl tb tests/unit designs signoff | tar xf - -C "$copy"
+python3 -B tests/survivors/second_entry_mutant.py "$copy" tests/survivors/west_steer_monitor.sv || failed=1
+
+partition_sources=$(python3 -B tests/survivors/partition_sources.py) || exit 1
+
+# shellcheck disable=SC2086
+(cd "$copy" && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module lf_engine_pins_tb -Mdir obj $partition_sources tests/unit/asap7_cell_models.sv \
+    tb/lf_engine_pins_tb.sv "$root/tests/survivors/west_steer_monitor.sv" > build.log 2>&1) \
+    || { echo "  the partition bench with the mutant did not build, see $copy/build.log"; failed=1; }
+if [ -x "$copy/obj/Vlf_engine_pins_tb" ]; then
+    timeout 300 "$copy/obj/Vlf_engine_pins_tb" +test=paced_return > "$copy/run.log" 2>&1 < /dev/null
+    first=$(grep -m1 -E 'BENCH FAIL|%Error' "$copy/run.log")
+    if grep -qF "in lf_engine_pins_tb.dut.u_west_arrivals.u_second_entry_check:" <<< "$first"; then
+        echo "  partition bench, paced_return with the mutant: stopped, ${first#*%Error: }"
+    else
+        echo "  partition bench, paced_return with the mutant: not stopped by the second-entry check:" \
+             "${first:-no failure}"
+        failed=1
     fi
 fi
 
