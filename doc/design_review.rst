@@ -225,7 +225,7 @@ cycles of reset                        reset pipeline passed a short pulse befor
 
 The project review after run 17 found that each partition drives ``pixel_out_last`` while the
 top leaves it open, so its register and pin serve no function. Three fixes were laid out from a
-clean build and none is in the RTL, which stays that of run 17. The trials are listed below.
+clean build, and none of the removals is in the RTL. The trials are listed below.
 
 =================================  ===============================================================
 Trial                              Result
@@ -259,9 +259,9 @@ The same revision, second round    The partition's tree built by skew alone, its
 =================================  ===============================================================
 
 A one-bit change moves the whole synthesized netlist of the level that holds it, and each
-level closes with a few picoseconds to spare, so each fix needs a closure round of its own. The
-third trial went into the RTL with the defect's fix and was taken out again, so the RTL stays
-that of run 17, with the survivors' assertions that synthesis drops. No top-level case can
-catch one more of the top's mutants, because none of its survivors is reachable (Top
-Survivors, section 1), so the revision as drawn can't meet the top's mutant bar (Run 20,
-section 3.3).
+level closes with a few picoseconds to spare, so each fix needs a closure round of its own.
+``pixel_out_last`` stays in the RTL. The fix of the return-collision defect is in the RTL, laid
+out with the second round's partition settings (run 22). The top's mutant check catches 25 of
+30 with it, where 26 are needed: the four survivors of release 1.0 are out of reach of the
+top's pins, and the new survivor in the west arrivals' second entry was reached by no
+top-level run or case (Top Survivors, sections 1 and 7).
