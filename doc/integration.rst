@@ -197,8 +197,9 @@ core must keep the rules below, which the Broom-LF Interface states in sections 
        frame whose own packet was lost waits for a packet and stalls the pixel stream.
    * - Mode info, after a reset of one domain alone
      - Until a packet arrives, a frame is filtered only if its packet reaches the block before
-       the frame starts, so the source sends the packet ahead of the frame's first pixel beat.
-       A frame that finds the stream empty passes unfiltered (Broom-LF Interface, section 6).
+       the block turns to the frame, so the source sends the packet ahead of the frame's first
+       pixel beat. A frame that finds the stream empty passes unfiltered (Broom-LF Interface,
+       section 6).
 
 6 Scan
 ======

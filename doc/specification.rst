@@ -310,8 +310,8 @@ Pairing by number keeps both resets safe. After a core reset alone the packet of
 may be lost while its later records still arrive, and after an entropy reset alone the mode
 info restarts while pixels run on. After a reset of one domain alone no source owes the block
 another packet, so until the first beat of a packet reaches the head of the stream, a frame
-whose start finds the stream empty, or finds only the rest of a packet that the reset cut,
-passes unfiltered instead of waiting. A frame that waits for its packet when an entropy reset
+passes unfiltered instead of waiting if the stream is empty, or holds only the rest of a packet
+that the reset cut, when the block turns to the frame (Broom-LF Interface, section 6). A frame that waits for its packet when an entropy reset
 flushes the stream passes unfiltered too. A reset of both domains together is a fresh start,
 as at power-up, and frames wait for their packets. In every case a frame either finds its
 packet or passes unfiltered, and records of a passed frame are discarded.
