@@ -165,7 +165,7 @@ set vt_hold_margin      6       ;# ps, least hold slack after a batch
 
 # Round on parasitics with the vias' resistance
 set data_slew_limit     70      ;# ps, the SDC's
-set via_slew_margin     3       ;# percent of the slew limit kept in hand
+set via_slew_margin     8       ;# percent of the slew limit kept in hand; sign-off reads port nets 3.3% slower
 set via_setup_margin    6       ;# ps
 set slow_net_buffer     BUFx12f_ASAP7_75t_L   ;# halfway along a net still over the slew limit
 
