@@ -230,10 +230,27 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 0
      - 119,641 placed cells
+   * - 22 revision with three defect fixes
+     - lf_engine
+     - sign-off, release bars
+     - +4.5
+     - 0
+     - +8.9 (FF)
+     - 0 edges short
+     - 0
+     - 114,271 placed cells
+   * - 22 revision with three defect fixes
+     - broom_lf
+     - sign-off, release bars (mutants open)
+     - +8.7
+     - 0
+     - +11.9 (FF)
+     - 0 edges short
+     - 0
+     - 116,908 placed cells
 
-Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures of the last
-routed databases are ``lf_engine_routed.png`` and ``broom_lf_routed.png``, drawn from run 17's
-DEFs, which run 18 rebuilt byte for byte. The trials of run 18 on the unused last-beat flag
-reached global route and detailed route and are described in its record. Run 19's and run
-20's layouts belong to a revision that is not on the main line, so the pictures stay those of
-run 17.
+Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures
+``lf_engine_routed.png`` and ``broom_lf_routed.png`` are drawn from run 22's final DEFs. The
+trials of run 18 on the unused last-beat flag reached global route and detailed route and are
+described in its record. Run 19's and run 20's layouts belong to a revision that run 22 took up
+again with new top-level settings.
