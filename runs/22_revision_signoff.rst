@@ -160,6 +160,12 @@ survivor_assertions.sh      PASS     each partition survivor stops on its assert
 6 Not run
 =========
 
+The test command (``.ci/run``) ran once at commit aa283d8 on this machine, with its build folder
+in place: 15 of 16 steps passed, among them the function groups of both levels with mutants,
+where the top's mutant item stands open. The mode-info path unit bench failed its levels test,
+whose vectors the model had written before chroma was gated by the luma levels. Commit
+d08f5e4 regenerates them, and its four tests then pass; the whole command was not run again.
+
 No ``make signoff`` from a clean clone was run, and no hand-off views were gathered for this
 revision. The top's figures that moved by more than the record allows (power, cell area,
 synthesized cells, wire length) were recorded in runs of their own before the release run.
