@@ -335,8 +335,9 @@ The limits below concern the chip.
 * The sustained rate of one output unit every 850 cycles holds for frames at least four
   superblocks (256 pixels) wide. Frames two or three superblocks wide take at most 1,700 cycles
   a superblock, and frames one superblock wide at most 3,000 (Broom-LF Specification, section
-  6.4), so a frame of W x H superblocks takes at most 1,700 W H cycles, or 3,000 H when W
-  is 1. The benches of |run| measured 787 cycles in sustained traffic and 1,428 cycles in a
+  6.4), so in a stream of frames of W x H superblocks each frame takes at most 1,700 W H
+  cycles, or 3,000 H when W is 1. A frame sent alone takes longer, because its first output
+  unit leaves only after an engine has filtered its first superblock. The benches of |run| measured 787 cycles in sustained traffic and 1,428 cycles in a
   frame two superblocks wide.
 * A mode-info stream that breaks the order of section 5 is not tested. The pixel stream still
   leaves whole and in order, and the filtering of that frame is not specified.
