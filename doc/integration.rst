@@ -196,9 +196,10 @@ core must keep the rules below, which the Broom-LF Interface states in sections 
        (mod 16) with width8 and height8 at 0 and no superblocks after it. Without it, a last
        frame whose own packet was lost waits for a packet and stalls the pixel stream.
    * - Mode info, after a reset of one domain alone
-     - Until a packet arrives, a frame is filtered only if its packet reaches the block before
-       the block turns to the frame, so the source sends the packet ahead of the frame's first
-       pixel beat. A frame that finds the stream empty passes unfiltered (Broom-LF Interface,
+     - Until a packet arrives, a frame is filtered for certain only if its packet's first beat
+       is taken at least one entropy_clk cycle and one core_clk cycle before the frame's start
+       beat. A frame that finds the stream empty passes unfiltered, and the rest of a packet
+       that the reset cut is discarded with the records behind it (Broom-LF Interface,
        section 6).
 
 6 Scan

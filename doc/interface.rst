@@ -287,8 +287,8 @@ discarded with its records, and the block looks on for the right header. A frame
 when a packet is at the head of the stream, so a late packet still pairs with its frame. A lost
 packet is followed by the next frame's packet or the closing packet (section 4.2), whose number
 leaves the frame unpaired. A frame with no packet at all behind it waits, and its pixels stall
-the pixel stream. After a reset of one domain alone a frame that finds the stream empty is
-decided at once (section 6). A stream that breaks the order of section 4.2 (a packet while a
+the pixel stream. After a reset of one domain alone a frame that finds the stream empty
+passes without waiting (section 6). A stream that breaks the order of section 4.2 (a packet while a
 paired frame still expects headers, fewer than 128 record beats before a header, a missing
 header) is not tested. The pixel stream still leaves whole and in order, and the filtering of
 that frame is not specified.
@@ -477,24 +477,40 @@ The table of each domain's reset alone follows.
        at 0.
      - The FIFO contents and the mode info of the frame in flight.
    * - afterwards
-     - The mode-info source goes on with its stream, and the rest of a packet that the reset
-       cut is discarded. Frames pair by section 4.6. Records that arrive without their packet
-       are discarded.
-     - Frames pair by section 4.6. Filtering resumes with the next frame whose packet
-       reaches the block before the block turns to the frame (below).
+     - The mode-info source goes on with its stream. The rest of a packet that the reset cut
+       is discarded with the headers and records behind it, and frames pair as below.
+     - The mode-info source restarts its stream, and frames pair as below. Filtering
+       resumes with the next frame whose packet leads its start beat (below).
 
 After a reset of one domain alone no source owes the block another packet. Until the first
-beat of a configuration packet reaches the head of the mode-info stream, a frame passes
-unfiltered instead of waiting if the stream is empty, or holds only the rest of a packet that
-the reset cut, when the block turns to the frame. The block turns to a frame a few cycles
-after its start beat is taken, or later, once the frame before it has taken its mode info or
-passed. A frame that finds header or record beats discards them and waits for the packet
-behind them. A frame that waits for its packet when an entropy reset
-flushes the stream passes unfiltered too. Once a packet has reached the head, frames wait for
-their packets as section 4.6 states.
+beat of a configuration packet reaches the head of the mode-info stream, the block discards
+every other beat as it arrives, whether a frame is in flight or not. In that time a frame
+passes unfiltered whenever the stream is empty, when the block turns to it or later while it
+waits, unless a header or record beat has been discarded since the reset. The source must
+follow such beats with a packet, so the frame then waits for the next packet and pairs by
+section 4.6. Once a packet has reached the head, frames wait for their packets as section 4.6
+states. The frames that pass unfiltered are listed below.
+
+===================  ===========================================================================
+Reset                Frames that pass unfiltered, wholly or from superblock K
+===================  ===========================================================================
+core_rst_n alone     A frame whose packet the reset cut or flushed from the FIFO, and a frame
+                     that finds the stream empty as above.
+entropy_rst_n alone  A frame whose mode info is not complete when the pin falls (from its own
+                     K), a frame whose packet the reset flushed from the FIFO, a frame that
+                     waits for its packet at the flush, and a frame that finds the stream empty
+                     as above.
+===================  ===========================================================================
+
+Until a packet has reached the head, a frame is paired when its packet's first beat is taken
+at least one entropy_clk cycle and one core_clk cycle before the frame's start beat. The packet's beat is written into the FIFO
+one entropy_clk cycle after it is taken, and the core_clk cycle covers a pointer synchronizer
+that resolves one cycle late. The run ``reset_lead`` (section 8) checks leads of 3 to 4 core_clk
+cycles.
 
 Both pins low together reset the whole block, and frames then wait for their packets as after
-power-up. Because of the synchronizers, a pin that falls within three core_clk cycles after the
+power-up, also when ``core_rst_n`` rises first and a frame starts before ``entropy_rst_n``
+rises. Because of the synchronizers, a pin that falls within three core_clk cycles after the
 other rises may count as low together with it. Inside the block the entropy-side reset is held
 while either pin is low. The partitions leave reset together, two cycles after the top's core
 logic, because the reset passes one register under each partition and one at the engine's pin.
@@ -624,8 +640,8 @@ checks the beat counts. The runs are listed below.
      - All transform and block sizes, skip, reference and segment mix.
 
 Five further runs take up cases of the second design review (Broom-LF Design Review, section
-3), and ``level_steps`` and three runs of a reset of one domain alone follow them. Sign-off
-runs them as a second bench of the same top.
+3), and ``level_steps`` and the runs of resets follow them. Sign-off runs them as a second
+bench of the same top.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +683,30 @@ runs them as a second bench of the same top.
    * - entropy_reset_at_start
      - ``entropy_rst_n`` falling in the core cycle that takes a frame's start beat while its
        packet waits at the head of the stream. The frame leaves with a cut of its own.
+   * - core_reset_cut_packet
+     - A core reset that cuts a packet after 5 beats while no frame is in flight. The source
+       goes on with the rest of the packet, its frame's mode info and two more frames, whose
+       pixels follow 3,000 cycles after the release. Both frames are filtered, and every
+       mode-info beat is taken.
+   * - core_reset_cut_closing
+     - A core reset that cuts the closing packet after 7 beats. The last frame, sent again,
+       leaves unfiltered. A new stream follows, and its frame, sent 3,000 cycles later, is
+       filtered.
+   * - reset_both_apart
+     - Both pins falling together, with ``entropy_rst_n`` rising 50, 260 or 600 core cycles
+       after ``core_rst_n``. A 104 x 80 frame starts before ``entropy_rst_n`` rises, waits
+       for its packet and is filtered.
+   * - core_reset_ignored
+     - A core reset after all mode info is taken, followed by ignored beats only. The last
+       frame, sent again, leaves unfiltered without a stall.
+   * - entropy_reset_ignored
+     - An entropy reset after a closing packet that tells of a lost packet, followed by
+       ignored beats only. The next frame leaves unfiltered without a stall.
+   * - reset_lead
+     - Core resets and entropy resets alone, each followed by a frame whose start beat is
+       taken 3 to 4 core cycles after its packet's first beat. Each frame is filtered, and
+       each lead is printed and must be at least one entropy_clk and one core_clk period
+       (section 6).
 
 Every run checks that ``pixel_in_ready`` changes only at a rising edge of ``core_clk`` and
 ``mode_info_ready`` only at a rising edge of ``entropy_clk``.

@@ -309,12 +309,15 @@ frame unpaired.
 Pairing by number keeps both resets safe. After a core reset alone the packet of the next frame
 may be lost while its later records still arrive, and after an entropy reset alone the mode
 info restarts while pixels run on. After a reset of one domain alone no source owes the block
-another packet, so until the first beat of a packet reaches the head of the stream, a frame
-passes unfiltered instead of waiting if the stream is empty, or holds only the rest of a packet
-that the reset cut, when the block turns to the frame (Broom-LF Interface, section 6). A frame that waits for its packet when an entropy reset
-flushes the stream passes unfiltered too. A reset of both domains together is a fresh start,
-as at power-up, and frames wait for their packets. In every case a frame either finds its
-packet or passes unfiltered, and records of a passed frame are discarded.
+another packet. Until the first beat of a packet reaches the head of the stream, every other
+beat is discarded as it arrives, so the rest of a packet that the reset cut goes with the
+headers and records behind it. In that time a frame passes unfiltered whenever the stream is
+empty, unless a header or record beat has been discarded since the reset, which the source
+must follow with a packet (Broom-LF Interface, section 6, which also gives the lead that makes
+a frame's pairing certain). A reset of both domains together is a fresh start, as at
+power-up, and frames wait for their packets, also when the two pins rise apart. In every case
+a frame either finds its packet or passes unfiltered, and records of a passed frame are
+discarded.
 
 6 Engine
 ========

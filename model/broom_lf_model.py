@@ -252,12 +252,30 @@ def _skip_to_packet(tokens, position):
     return position
 
 
-def pair_frames(frames, tokens, alone_reset=False):
+def discard_after_reset(beats):
+    """Beats that a reset of one domain alone leaves in the stream, and whether
+    a header or record beat was discarded. Every beat ahead of the first packet
+    beat of index 0 is discarded: the rest of a cut packet, headers, records and
+    ignored beats."""
+    owed = False
+    for position, beat in enumerate(beats):
+        kind = beat >> 62
+        if kind == KIND_PACKET and (beat >> 58) & 15 == 0:
+            return beats[position:], owed
+        if kind in (KIND_HEADER, KIND_RECORDS):
+            owed = True
+    return [], owed
+
+
+def pair_frames(frames, tokens, alone_reset=False, owed=False):
     """Pair each frame with a packet and records by the rules of frame numbers.
 
-    alone_reset: the stream follows a reset of one domain alone. Until a packet
-    reaches the head, a frame whose start finds the stream empty (here: all of
-    it taken) passes unfiltered with the outcome "nothing_owed".
+    alone_reset: the stream follows a reset of one domain alone, and tokens
+    ahead of the first packet are discarded. Until a packet reaches the head, a
+    frame that finds the stream empty (here: all of it taken) passes unfiltered
+    with the outcome "nothing_owed", unless a header or record was discarded
+    since the reset (owed, or such tokens ahead of the packet). Such a frame
+    waits for the next packet.
 
     Returns one FrameModeInfo per frame. Streams outside the interface rules
     (a frame that would wait forever, a packet inside a paired frame's
@@ -265,10 +283,13 @@ def pair_frames(frames, tokens, alone_reset=False):
     """
     results = []
     position = 0
+    if alone_reset:
+        position = _skip_to_packet(tokens, 0)
+        owed = owed or position > 0
     for frame in frames:
         info = FrameModeInfo(frame)
         results.append(info)
-        if alone_reset and position == len(tokens):
+        if alone_reset and not owed and position == len(tokens):
             info.outcome = "nothing_owed"
             continue
 
@@ -464,10 +485,13 @@ def run(frames, mode_info, unfiltered_from=None, alone_reset=False):
 
     unfiltered_from maps a frame's index in the list to K: superblocks K and
     later of that frame leave unfiltered, as after an entropy reset.
-    alone_reset: the frames and the stream follow a reset of one domain alone
-    (pair_frames).
+    alone_reset: the frames and the stream follow a reset of one domain alone,
+    so the stream may begin inside a packet (discard_after_reset, pair_frames).
     """
-    infos = pair_frames(frames, parse_mode_info(mode_info), alone_reset)
+    owed = False
+    if alone_reset:
+        mode_info, owed = discard_after_reset(mode_info)
+    infos = pair_frames(frames, parse_mode_info(mode_info), alone_reset, owed)
     results = []
     for index, (frame, info) in enumerate(zip(frames, infos)):
         if unfiltered_from and index in unfiltered_from:

@@ -54,6 +54,9 @@ STEP_ENTROPY_RESET = 6     # entropy reset, then mode info from beat a
 STEP_HOLD_VALID = 7        # a = 1: valid stays high through a reset
 STEP_TAKEN_BEFORE = 8      # pixel beats 0..a-1 all taken before output unit b ends
 STEP_ENTROPY_RESET_AT = 9  # entropy reset as pixel beat a is taken, then mode info from beat b
+STEP_BOTH_RESET = 10       # both pins low a entropy cycles, entropy_rst_n b core cycles after core_rst_n,
+                           # pixels of phase c from the core release
+STEP_LEAD = 11             # print the lead of pixel beat a over mode-info beat b
 STEP_PHASE = 15            # first pixel, mode-info and output beat of a phase
 
 
@@ -1030,6 +1033,266 @@ def case_entropy_reset_at_start(folder):
                           first_out)
 
 
+def unfiltered_differs(name, results):
+    """A case that expects filtering must tell it from the unfiltered output."""
+    for result in results:
+        if result.outcome == "paired" and result.pixel_out() == model.pixel_out_beats(result.frame):
+            raise AssertionError("%s: frame %d is the same unfiltered" % (name, result.frame.number))
+
+
+# Packet beats that the block has taken when the core reset cuts the packet
+CUT_PACKET_BEATS = 5
+CUT_CLOSING_BEATS = 7
+
+# Core cycles from a release to the pixels that follow the mode info
+LATE_PIXEL_CYCLES = 3000
+
+
+def case_core_reset_cut_packet(folder):
+    """Four 128x64 frames with their packets and a closing packet, but only the
+    first frame's pixels. The core reset cuts the second frame's packet, and
+    the source goes on with the rest of it. The third and fourth frames follow
+    long after and pair with their own packets."""
+    rng = random.Random(1023)
+    frames = [new_frame(rng, 11 + k, 128, 64) for k in range(4)]
+    packets = [model.packet_beats(random_config(rng, frame.number, 16, 8)) for frame in frames]
+    streams = [superblock_streams(frame, lambda sx, sy: random_records(rng)) for frame in frames]
+    closing = model.packet_beats(FilterConfig(number=15, width8=0, height8=0))
+    first_mi = packets[0] + streams[0]
+    first = run_checked(frames[:1], first_mi, ["paired"])
+
+    cut = len(first_mi) + CUT_PACKET_BEATS
+    mode_info = [beat for k in range(4) for beat in packets[k] + streams[k]] + closing
+    after = run_checked(frames[2:], mode_info[cut:], ["paired", "paired"], alone_reset=True)
+    unfiltered_differs("core_reset_cut_packet", after)
+
+    first_in = len(model.pixel_in_beats(frames[0]))
+    first_out = len(first[0].pixel_out())
+    pixel_in = all_in(frames[:1] + frames[2:])
+    phases = [(0, 0, 0), (first_in, cut, first_out)]
+    steps = [step(STEP_SEND, first_in, len(first_mi)),
+             step(STEP_WAIT_OUT, first_out),
+             step(STEP_SEND, first_in, cut),
+             step(STEP_WAIT_IN, first_in, cut),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, first_in, len(mode_info)),
+             step(STEP_DELAY, LATE_PIXEL_CYCLES),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(first + after), phases, steps)
+
+
+def case_core_reset_cut_closing(folder):
+    """Two 128x64 frames and a closing packet that the core reset cuts once
+    both frames are out. The second frame, sent again, finds only the rest of
+    the closing packet and leaves unfiltered. A new stream then pairs with a
+    frame of the closing packet's number, sent long after its mode info."""
+    rng = random.Random(1024)
+    frames = [new_frame(rng, 1 + k, 128, 64) for k in range(3)]
+    mode_infos = [frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                  lambda sx, sy: random_records(rng)) for frame in frames]
+    closings = [model.packet_beats(FilterConfig(number=number, width8=0, height8=0)) for number in (3, 4)]
+    first_mi = mode_infos[0] + mode_infos[1] + closings[0]
+    first = run_checked(frames[:2], first_mi, ["paired", "paired"])
+
+    cut = len(first_mi) - model.PACKET_BEATS + CUT_CLOSING_BEATS
+    resent = run_checked(frames[1:2], first_mi[cut:], ["nothing_owed"], alone_reset=True)
+    if resent[0].pixel_out() == first[1].pixel_out():
+        raise AssertionError("core_reset_cut_closing: the second frame is the same filtered")
+    last_mi = mode_infos[2] + closings[1]
+    last = run_checked(frames[2:], last_mi, ["paired"], alone_reset=True)
+    unfiltered_differs("core_reset_cut_closing", last)
+
+    first_in = len(all_in(frames[:2]))
+    first_out = len(all_out(first))
+    resent_in = first_in + len(model.pixel_in_beats(frames[1]))
+    resent_out = first_out + len(resent[0].pixel_out())
+    pixel_in = all_in(frames[:2] + frames[1:])
+    mode_info = first_mi + last_mi
+    phases = [(0, 0, 0), (first_in, cut, first_out)]
+    steps = [step(STEP_SEND, first_in, cut),
+             step(STEP_WAIT_IN, first_in, cut),
+             step(STEP_WAIT_OUT, first_out),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, resent_in, len(first_mi)),
+             step(STEP_WAIT_OUT, resent_out),
+             step(STEP_SEND, resent_in, len(mode_info)),
+             step(STEP_DELAY, LATE_PIXEL_CYCLES),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(first + resent + last), phases, steps)
+
+
+# Entropy cycles with both pins low, then core cycles from the rise of core_rst_n
+# to that of entropy_rst_n, one a phase
+BOTH_RESET_CYCLES = 12
+APART_CORE_CYCLES = (50, 260, 600)
+
+
+def case_reset_both_apart(folder):
+    """A 128x64 frame, then one reset of both pins a phase. core_rst_n rises
+    first, and a 104x80 frame starts while entropy_rst_n is still low. Its
+    packet, mode info and a closing packet follow the entropy release, and
+    the frame waits for them as after power-up."""
+    rng = random.Random(1025)
+    pixel_in = []
+    mode_info = []
+    pixel_out = []
+    phases = []
+    steps = []
+    for phase in range(len(APART_CORE_CYCLES) + 1):
+        width, height = (128, 64) if phase == 0 else (104, 80)
+        frame = new_frame(rng, 4 * phase, width, height)
+        phase_mi = frame_mode_info(frame, random_config(rng, frame.number, frame.width8, frame.height8),
+                                   lambda sx, sy: random_records(rng))
+        phase_mi += model.packet_beats(FilterConfig(number=frame.number + 1, width8=0, height8=0))
+        results = run_checked([frame], phase_mi, ["paired"])
+        unfiltered_differs("reset_both_apart", results)
+        phases.append((len(pixel_in), len(mode_info), len(pixel_out)))
+        pixel_in += all_in([frame])
+        mode_info += phase_mi
+        pixel_out += all_out(results)
+        if phase > 0:
+            steps.append(step(STEP_BOTH_RESET, BOTH_RESET_CYCLES, APART_CORE_CYCLES[phase - 1], phase))
+        steps += [step(STEP_SEND, len(pixel_in), len(mode_info)),
+                  step(STEP_WAIT_OUT, len(pixel_out))]
+    return write_scripted(folder, pixel_in, mode_info, pixel_out, phases, steps)
+
+
+# Core cycles from the ignored beats to the frame sent after them
+IGNORED_PIXEL_CYCLES = 200
+
+
+def ignored_beats(rng, count):
+    return [rng.getrandbits(62) for _ in range(count)]
+
+
+def case_core_reset_ignored(folder):
+    """Two 128x64 frames and a closing packet, all taken before a core reset in
+    the second frame's output. After the release the source sends only
+    ignored beats, and the second frame, sent again, leaves unfiltered."""
+    rng = random.Random(1026)
+    frames = [new_frame(rng, 7 + k, 128, 64) for k in range(2)]
+    first_mi = []
+    for frame in frames:
+        first_mi += frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                    lambda sx, sy: random_records(rng))
+    first_mi += model.packet_beats(FilterConfig(number=9, width8=0, height8=0))
+    first = run_checked(frames, first_mi, ["paired", "paired"])
+    ignored = ignored_beats(rng, 3)
+    resent = run_checked(frames[1:], ignored, ["nothing_owed"], alone_reset=True)
+    if resent[0].pixel_out() == first[1].pixel_out():
+        raise AssertionError("core_reset_ignored: the second frame is the same filtered")
+
+    first_in = len(all_in(frames))
+    first_out = len(all_out(first))
+    pixel_in = all_in(frames + frames[1:])
+    mode_info = first_mi + ignored
+    phases = [(0, 0, 0), (first_in, len(first_mi), first_out)]
+    steps = [step(STEP_SEND, first_in, len(first_mi)),
+             step(STEP_WAIT_IN, first_in, len(first_mi)),
+             step(STEP_WAIT_OUT, len(first[0].pixel_out()) + DRAINED_RESET_BEATS),
+             step(STEP_CORE_RESET, 1),
+             step(STEP_SEND, first_in, len(mode_info)),
+             step(STEP_WAIT_IN, first_in, len(mode_info)),
+             step(STEP_DELAY, IGNORED_PIXEL_CYCLES),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(first + resent), phases, steps)
+
+
+def case_entropy_reset_ignored(folder):
+    """A 128x64 frame and a closing packet that tells that the next frame's
+    packet is lost. After an entropy reset the source sends only ignored
+    beats, and the next frame leaves unfiltered."""
+    rng = random.Random(1027)
+    frames = [new_frame(rng, 13 + k, 128, 64) for k in range(2)]
+    first_mi = frame_mode_info(frames[0], random_config(rng, 13, 16, 8), lambda sx, sy: random_records(rng))
+    first_mi += model.packet_beats(FilterConfig(number=15, width8=0, height8=0))
+    first = run_checked(frames[:1], first_mi, ["paired"])
+    ignored = ignored_beats(rng, 2)
+    second = run_checked(frames[1:], ignored, ["nothing_owed"], alone_reset=True)
+
+    # With its packet the second frame would leave filtered
+    lost_mi = frame_mode_info(frames[1], random_config(rng, 14, 16, 8), lambda sx, sy: random_records(rng))
+    if run_checked(frames[1:], lost_mi, ["paired"])[0].pixel_out() == second[0].pixel_out():
+        raise AssertionError("entropy_reset_ignored: the second frame is the same filtered")
+
+    first_in = len(model.pixel_in_beats(frames[0]))
+    pixel_in = all_in(frames)
+    mode_info = first_mi + ignored
+    steps = [step(STEP_SEND, first_in, len(first_mi)),
+             step(STEP_WAIT_IN, first_in, len(first_mi)),
+             step(STEP_WAIT_OUT, len(first[0].pixel_out())),
+             step(STEP_ENTROPY_RESET, len(first_mi)),
+             step(STEP_SEND, first_in, len(mode_info)),
+             step(STEP_WAIT_IN, first_in, len(mode_info)),
+             step(STEP_DELAY, IGNORED_PIXEL_CYCLES),
+             step(STEP_SEND, len(pixel_in), len(mode_info))]
+    return write_scripted(folder, pixel_in, mode_info, all_out(first + second), [(0, 0, 0)], steps)
+
+
+# Trials of reset_lead: core cycles from the packet's first beat to the send of
+# the frame's start beat. The driver presents the beat at the next falling edge,
+# so it is taken LEAD_CYCLES to LEAD_CYCLES + 1 core cycles after the packet beat.
+# Each trial waits its own number of cycles before the reset, so the phase of
+# the two clocks at the packet differs from trial to trial.
+LEAD_CYCLES = 3
+LEAD_SPACING = (0, 37, 74, 11, 48, 85, 22, 59, 96, 33, 70, 7, 44, 81)
+
+
+def lead_trials(rng, leads, spacing, variants=False):
+    """A 128x64 frame, then per trial a core reset or an entropy reset alone, in
+    turn, P(F) and F's mode info, and F's start beat sent leads[n] core cycles
+    after the packet's first beat is taken. With variants, the last trial's
+    frame may leave filtered or unfiltered."""
+    frames = [new_frame(rng, k, 128, 64) for k in range(len(leads) + 1)]
+    mode_infos = [frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                  lambda sx, sy: random_records(rng)) for frame in frames]
+    results = [run_checked(frames[:1], mode_infos[0], ["paired"])]
+    results += [run_checked([frame], mode_info, ["paired"], alone_reset=True)
+                for frame, mode_info in zip(frames[1:], mode_infos[1:])]
+    unfiltered_differs("reset_lead", [result[0] for result in results])
+
+    pixel_in = []
+    mode_info = []
+    pixel_out = []
+    starts = []
+    for frame, frame_mi, result in zip(frames, mode_infos, results):
+        starts.append((len(pixel_in), len(mode_info), len(pixel_out)))
+        pixel_in += model.pixel_in_beats(frame)
+        mode_info += frame_mi
+        pixel_out += result[0].pixel_out()
+    starts.append((len(pixel_in), len(mode_info), len(pixel_out)))
+
+    phases = [(0, 0, 0)]
+    steps = [step(STEP_SEND, starts[1][0], starts[1][1]),
+             step(STEP_WAIT_OUT, starts[1][2])]
+    for trial, lead in enumerate(leads, 1):
+        first, following = starts[trial], starts[trial + 1]
+        steps.append(step(STEP_DELAY, spacing[trial - 1]))
+        if trial % 2:
+            steps.append(step(STEP_CORE_RESET, len(phases)))
+            phases.append(first)
+        else:
+            steps.append(step(STEP_ENTROPY_RESET, first[1]))
+        steps += [step(STEP_SEND, first[0], following[1]),
+                  step(STEP_WAIT_IN, first[0], first[1] + 1),
+                  step(STEP_DELAY, lead),
+                  step(STEP_SEND, following[0], following[1]),
+                  step(STEP_LEAD, first[0], first[1]),
+                  step(STEP_WAIT_OUT, following[2])]
+    if not variants:
+        return pixel_in, mode_info, pixel_out, phases, steps, [], 0
+    unpaired = model.pixel_out_beats(frames[-1])
+    return pixel_in, mode_info, pixel_out, phases, steps, [unpaired, results[-1][0].pixel_out()], starts[-2][2]
+
+
+def case_reset_lead(folder):
+    """Fourteen trials, each a reset of one domain alone, then a frame whose
+    packet leads its start beat by at least three core cycles, so every such
+    frame is filtered."""
+    rng = random.Random(1028)
+    leads = [LEAD_CYCLES] * len(LEAD_SPACING)
+    return write_scripted(folder, *lead_trials(rng, leads, LEAD_SPACING))
+
 CASES = {
     "workload": case_workload,
     "random_sizes": case_random_sizes,
@@ -1053,6 +1316,12 @@ CASES = {
     "core_reset_drained": case_core_reset_drained,
     "entropy_reset_closing": case_entropy_reset_closing,
     "entropy_reset_at_start": case_entropy_reset_at_start,
+    "core_reset_cut_packet": case_core_reset_cut_packet,
+    "core_reset_cut_closing": case_core_reset_cut_closing,
+    "reset_both_apart": case_reset_both_apart,
+    "core_reset_ignored": case_core_reset_ignored,
+    "entropy_reset_ignored": case_entropy_reset_ignored,
+    "reset_lead": case_reset_lead,
 }
 
 

@@ -347,6 +347,11 @@ def pairing(frame_list, beats, alone_reset=False):
     return [info.outcome for info in model.pair_frames(frame_list, model.parse_mode_info(beats), alone_reset)]
 
 
+def after_reset(frame_list, beats):
+    rest, owed = model.discard_after_reset(beats)
+    return [info.outcome for info in model.pair_frames(frame_list, model.parse_mode_info(rest), True, owed)]
+
+
 def test_pairing():
     def frame(number, width8=8, height8=8):
         return model.Frame(number, width8, height8)
@@ -414,6 +419,32 @@ def test_pairing():
     except ValueError:
         waited = True
     check("records at the head are owed a packet", waited, True)
+
+    # The rest of a packet cut by the reset, ignored beats, headers and records
+    # ahead of the first packet start are discarded. Only headers and records
+    # leave the next frame waiting for a packet.
+    ignored = [0x0123456789ABCDE, 0x3A5A5A5A5A5A5A5]
+    cut = packet(2)[4:]
+    check("discard to packet start", model.discard_after_reset(cut + ignored + packet(3)),
+          (packet(3), False))
+    check("discard owes after records", model.discard_after_reset(ignored + superblock(2)[5:] + packet(3)),
+          (packet(3), True))
+    check("discard owes after a header", model.discard_after_reset(superblock(2)[:1]), ([], True))
+    check("cut packet pairs the next", after_reset([frame(3)], cut + superblock(2) + packet(3) + superblock(3)),
+          ["paired"])
+    check("cut packet alone passes", after_reset([frame(3), frame(4)], cut), ["nothing_owed", "nothing_owed"])
+    check("ignored beats pass", after_reset([frame(3)], ignored + cut + ignored), ["nothing_owed"])
+    check("records then a closing packet", after_reset([frame(3)], cut + superblock(2) + packet(4, 0, 0)),
+          ["ahead"])
+    for name, beats in (("records", cut + superblock(2)[3:]), ("header", ignored + superblock(2)[:1])):
+        try:
+            after_reset([frame(3)], beats)
+            waited = False
+        except ValueError:
+            waited = True
+        check("discarded %s owe a packet" % name, waited, True)
+    infos = model.run([frame(3)], cut + superblock(2) + packet(3) + superblock(3), alone_reset=True)
+    check("run discards a cut packet", (infos[0].outcome, infos[0].info.filtered), ("paired", [[True]]))
 
 
 # -----------------------------------------------------------------------------

@@ -80,7 +80,9 @@ top      = "broom_lf_tb"
 files    = ["tb/broom_lf_tb.sv"]
 plusargs = ["+test=column_order", "+test=late_packet", "+test=skip_edges", "+test=reset_lost_packet",
             "+test=reset_timing", "+test=reset_sweep", "+test=level_steps", "+test=core_reset_drained",
-            "+test=entropy_reset_closing", "+test=entropy_reset_at_start"]
+            "+test=entropy_reset_closing", "+test=entropy_reset_at_start", "+test=core_reset_cut_packet",
+            "+test=core_reset_cut_closing", "+test=reset_both_apart", "+test=core_reset_ignored",
+            "+test=entropy_reset_ignored", "+test=reset_lead"]
 
 # ============================================================================
 # Crossings

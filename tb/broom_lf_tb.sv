@@ -52,6 +52,8 @@ module broom_lf_tb;
   localparam int  STEP_HOLD_VALID       = 7;
   localparam int  STEP_TAKEN_BEFORE     = 8;
   localparam int  STEP_ENTROPY_RESET_AT = 9;
+  localparam int  STEP_BOTH_RESET       = 10;
+  localparam int  STEP_LEAD             = 11;
   localparam int  STEP_PHASE            = 15;
 
   // ==========================================================================
@@ -1066,6 +1068,59 @@ module broom_lf_tb;
     note_release(1'b0, -1, mode_next);
   endtask
 
+  // Both pins fall together, and core_rst_n rises first. The pixel driver
+  // presents the whole of the phase's input from the core release, while
+  // entropy_rst_n is still low, and mode info waits for the next send step.
+  task automatic script_both_reset(input int entropy_cycles, input int core_cycles, input int phase);
+    real core_release_ns;
+
+    if (phase <= 0 || phase >= phase_count) begin
+      fail($sformatf("reset of both pins continues with phase %0d of %0d", phase, phase_count));
+    end
+    @(posedge core_clk);
+    #(core_quarter_ns);
+    core_rst_n    = 1'b0;
+    entropy_rst_n = 1'b0;
+    $display("both reset pins fall at %.3f ns, after %0d input, %0d mode-info and %0d output beats", $realtime,
+             pixel_next, mode_next, out_next);
+    repeat (entropy_cycles) @(posedge entropy_clk);
+
+    pixel_next = phase_pixel[phase];
+    pixel_stop = (phase + 1 < phase_count) ? phase_pixel[phase + 1] : counts[0];
+    mode_next  = phase_mode[phase];
+    mode_stop  = phase_mode[phase];
+    out_next   = phase_out[phase];
+    out_unit   = phase_unit[phase];
+    @(posedge core_clk);
+    #(core_quarter_ns);
+    core_rst_n      = 1'b1;
+    core_release_ns = $realtime;
+    note_release(1'b1, pixel_next, mode_next);
+
+    repeat (core_cycles) @(posedge core_clk);
+    @(posedge entropy_clk);
+    #(entropy_quarter_ns);
+    entropy_rst_n = 1'b1;
+    $display("entropy_rst_n rises %.2f core periods after core_rst_n, %0d pixel beats of the phase taken",
+             ($realtime - core_release_ns) / core_period_ns, pixel_next - phase_pixel[phase]);
+  endtask
+
+  // Lead of a frame's start beat over its packet's first beat, from the
+  // entropy_clk edge that took the one to the core_clk edge that took the
+  // other. A frame is certain to pair from one cycle of each clock on, so a
+  // shorter lead would not test that rule.
+  task automatic report_lead(input int pixel_beat, input int mode_beat);
+    real lead_ns;
+
+    wait (pixel_taken_ns[pixel_beat] >= 0.0 && mode_taken_ns[mode_beat] >= 0.0);
+    lead_ns = pixel_taken_ns[pixel_beat] - mode_taken_ns[mode_beat];
+    $display("LEAD frame %0d: start beat %0d taken %.2f core periods (%.3f ns) after packet beat %0d",
+             pixel_in_memory[pixel_beat][183:180], pixel_beat, lead_ns / core_period_ns, lead_ns, mode_beat);
+    if (lead_ns < ENTROPY_PERIOD_NS + core_period_ns) begin
+      fail($sformatf("lead of %.3f ns is under one entropy_clk and one core_clk period", lead_ns));
+    end
+  endtask
+
   task automatic note_release(input bit core, input int pixel_beat, input int mode_beat);
     if (resets_done == MAX_RESETS) begin
       fail("too many resets in the script");
@@ -1161,6 +1216,12 @@ module broom_lf_tb;
         end
         STEP_ENTROPY_RESET_AT: begin
           script_entropy_reset_at(a, b);
+        end
+        STEP_BOTH_RESET: begin
+          script_both_reset(a, b, step_field(line, 3));
+        end
+        STEP_LEAD: begin
+          report_lead(a, b);
         end
         default: begin
           fail($sformatf("script line %0d has step %0d", line, step));
@@ -1373,6 +1434,9 @@ module broom_lf_tb;
         if (step_field(line, 0) == STEP_CORE_RESET || step_field(line, 0) == STEP_ENTROPY_RESET
             || step_field(line, 0) == STEP_ENTROPY_RESET_AT) begin
           script_cycles += 2 * RESET_ENTROPY_CYCLES;
+        end
+        if (step_field(line, 0) == STEP_BOTH_RESET) begin
+          script_cycles += 2 * step_field(line, 1) + step_field(line, 2);
         end
       end
       in_beats   = 0;

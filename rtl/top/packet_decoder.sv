@@ -149,29 +149,38 @@ module packet_decoder (
   assign seek_take    = head_valid & (head_kind == KIND_PACKET) & (head_index == 4'd0);
 
   // After a reset of one domain alone no source owes the block another packet. Until the
-  // first beat of a packet reaches the head of the stream, a frame whose start finds the
-  // stream empty, or finds the rest of a packet that the reset cut, passes unpaired. A reset
-  // is alone when it begins while the other domain is out of reset; both domains in reset at
-  // once reset the whole block, and frames then wait for their packets as after power-up.
+  // first beat of a packet reaches the head, every other beat is discarded as it arrives,
+  // and a frame passes unpaired whenever the stream is empty, unless a header or record beat
+  // has been discarded since the reset: the source must follow those with a packet. Both
+  // domains in reset at once reset the whole block, and frames then wait as after power-up.
   logic core_reset_seen;
   logic entropy_reset_seen;
+  logic reset_alone_start;
   logic no_packet_since_reset;
+  logic packet_owed;
   logic nothing_owed;
+  logic discard_beat;
+
+  assign reset_alone_start = (reset & ~core_reset_seen) | (entropy_reset_core & ~entropy_reset_seen);
 
   always_ff @(posedge clk) begin
     core_reset_seen    <= reset;
     entropy_reset_seen <= entropy_reset_core;
     if (reset && entropy_reset_core) begin
       no_packet_since_reset <= 1'b0;
-    end else if ((reset && !core_reset_seen) || (entropy_reset_core && !entropy_reset_seen)) begin
+      packet_owed           <= 1'b0;
+    end else if (reset_alone_start) begin
       no_packet_since_reset <= 1'b1;
+      packet_owed           <= 1'b0;
     end else if (seek_take) begin
       no_packet_since_reset <= 1'b0;
+    end else if (no_packet_since_reset && head_valid && head_kind[0]) begin
+      packet_owed <= 1'b1;
     end
   end
 
-  assign nothing_owed = no_packet_since_reset
-                      & (~head_valid | (head_kind == KIND_PACKET && head_index != 4'd0));
+  assign nothing_owed = no_packet_since_reset & ~packet_owed & ~head_valid;
+  assign discard_beat = no_packet_since_reset & head_valid & ~seek_take;
 
   always_comb begin
     head_pop = 1'b0;
@@ -198,7 +207,7 @@ module packet_decoder (
         head_pop = ~lost & head_valid & (beat_ignored | (head_kind == KIND_RECORDS && record_half));
       end
       default: begin
-        head_pop = 1'b0;
+        head_pop = discard_beat;
       end
     endcase
   end
@@ -265,8 +274,7 @@ module packet_decoder (
               state    <= TOKEN;
               complete <= 1'b0;
             end
-          end else if (entropy_reset_core) begin
-            // The stream is flushed under the waiting frame
+          end else if (nothing_owed) begin
             state    <= TOKEN;
             complete <= 1'b0;
           end
