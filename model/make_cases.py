@@ -939,17 +939,24 @@ def case_reset_sweep(folder):
 DRAINED_RESET_BEATS = 192
 
 
+def two_frames_closed(rng, first_number):
+    """Two 128x64 frames, each with its packet and records, and the closing
+    packet after them."""
+    frames = [new_frame(rng, first_number + k, 128, 64) for k in range(2)]
+    mode_info = []
+    for frame in frames:
+        mode_info += frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
+                                     lambda sx, sy: random_records(rng))
+    mode_info += model.packet_beats(FilterConfig(number=(first_number + 2) % 16, width8=0, height8=0))
+    return frames, mode_info
+
+
 def case_core_reset_drained(folder):
     """Two 128x64 frames and a closing packet, all mode info taken before the
     core reset cuts the second frame's output. The second frame is then sent
     again with no mode info behind it and must pass unfiltered."""
     rng = random.Random(1020)
-    frames = [new_frame(rng, 2 + k, 128, 64) for k in range(2)]
-    mode_info = []
-    for frame in frames:
-        mode_info += frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
-                                     lambda sx, sy: random_records(rng))
-    mode_info += model.packet_beats(FilterConfig(number=4, width8=0, height8=0))
+    frames, mode_info = two_frames_closed(rng, 2)
     phase1_results = run_checked(frames, mode_info, ["paired", "paired"])
     resent = run_checked(frames[1:], [], ["nothing_owed"], alone_reset=True)
     if resent[0].pixel_out() == phase1_results[1].pixel_out():
@@ -1170,12 +1177,7 @@ def case_core_reset_ignored(folder):
     the second frame's output. After the release the source sends only
     ignored beats, and the second frame, sent again, leaves unfiltered."""
     rng = random.Random(1026)
-    frames = [new_frame(rng, 7 + k, 128, 64) for k in range(2)]
-    first_mi = []
-    for frame in frames:
-        first_mi += frame_mode_info(frame, random_config(rng, frame.number, 16, 8),
-                                    lambda sx, sy: random_records(rng))
-    first_mi += model.packet_beats(FilterConfig(number=9, width8=0, height8=0))
+    frames, first_mi = two_frames_closed(rng, 7)
     first = run_checked(frames, first_mi, ["paired", "paired"])
     ignored = ignored_beats(rng, 3)
     resent = run_checked(frames[1:], ignored, ["nothing_owed"], alone_reset=True)

@@ -1016,12 +1016,7 @@ module broom_lf_tb;
              pixel_next, mode_next, out_next);
     hold_reset();
 
-    pixel_next = phase_pixel[phase];
-    pixel_stop = phase_pixel[phase];
-    mode_next  = phase_mode[phase];
-    mode_stop  = phase_mode[phase];
-    out_next   = phase_out[phase];
-    out_unit   = phase_unit[phase];
+    enter_phase(phase, phase_pixel[phase]);
     @(posedge core_clk);
     #(core_quarter_ns);
     core_rst_n = 1'b1;
@@ -1085,12 +1080,7 @@ module broom_lf_tb;
              pixel_next, mode_next, out_next);
     repeat (entropy_cycles) @(posedge entropy_clk);
 
-    pixel_next = phase_pixel[phase];
-    pixel_stop = (phase + 1 < phase_count) ? phase_pixel[phase + 1] : counts[0];
-    mode_next  = phase_mode[phase];
-    mode_stop  = phase_mode[phase];
-    out_next   = phase_out[phase];
-    out_unit   = phase_unit[phase];
+    enter_phase(phase, (phase + 1 < phase_count) ? phase_pixel[phase + 1] : counts[0]);
     @(posedge core_clk);
     #(core_quarter_ns);
     core_rst_n      = 1'b1;
@@ -1119,6 +1109,17 @@ module broom_lf_tb;
     if (lead_ns < ENTROPY_PERIOD_NS + core_period_ns) begin
       fail($sformatf("lead of %.3f ns is under one entropy_clk and one core_clk period", lead_ns));
     end
+  endtask
+
+  // Drivers and checker at the first beats of a phase, pixels open to
+  // pixel_limit and mode info held until the next send step
+  task automatic enter_phase(input int phase, input int pixel_limit);
+    pixel_next = phase_pixel[phase];
+    pixel_stop = pixel_limit;
+    mode_next  = phase_mode[phase];
+    mode_stop  = phase_mode[phase];
+    out_next   = phase_out[phase];
+    out_unit   = phase_unit[phase];
   endtask
 
   task automatic note_release(input bit core, input int pixel_beat, input int mode_beat);
