@@ -115,8 +115,11 @@ STAGES := 2_1_floorplan:floorplan: \
 REPAIR_STAGES  := 4_cts 5_1_grt 5_2_route 5_3_fill 6_1_eco 6_final
 REPAIR_CORNERS := SS FF
 
+# A level's own repair options, where it sets any
+REPAIR_OPTIONS_broom_lf := tools/repair_options.tcl
+
 LAYOUT_SHARED = flow/load.tcl flow/report.tcl $(sort $(wildcard flow/$(1)/*.tcl)) $(SDC_$(1)) $(SDC_SHARED) \
-    tools/tools.mk $(TRUNK_ROUTING) $(EXTRACTION)
+    tools/tools.mk $(TRUNK_ROUTING) $(EXTRACTION) $(REPAIR_OPTIONS_$(1))
 
 # Scripts that a stage's own script sources
 SOURCED_clock_tree := flow/scan_reorder.tcl
@@ -128,6 +131,7 @@ $(eval $(call stamp,$(1),$(2),flow/$(3).tcl $(SOURCED_$(3)) $(call LAYOUT_SHARED
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2) | $(if $(4),$(BUILD)/$(1)/$(4).odb,$(BUILD)/$(1)/1_synth.v $(if $(BLOCK_LEFS_$(1)),$(ABSTRACT)))
 	@$$(call run,$(1),$(2),env $$(call level_env,$(1)) $$(layout_env) $(if $(4),START_DB=$(BUILD)/$(1)/$(4).odb) \
+	    $(if $(REPAIR_OPTIONS_$(1)),REPAIR_OPTIONS=$(REPAIR_OPTIONS_$(1))) \
 	    $(if $(filter $(2),$(REPAIR_STAGES)),CORNERS='$(REPAIR_CORNERS)') $(LAYOUT) flow/$(3).tcl)
 endef
 

@@ -153,6 +153,21 @@ set hold_margin         6       ;# ps
 set routed_setup_margin 20      ;# ps
 set routed_slew_margin  15      ;# percent
 
+# Repair stopped 44 ps short on long wires across the band, where further
+# steps cost more area than the default price of speed allows, while nine
+# times the cells' area stood free. Area counts for little here, so repair
+# may spend more of it, and long late nets may take wider room.
+set repair_area_per_period 20
+set wide_late_nets         1
+
+# With both, the routed top still missed by 37 ps on the same long wires,
+# buffered at 1.3 to 1.8 ns a millimetre against 0.34 for the best wires.
+# A higher effort adds rounds of setup repair and places new logic again.
+set layout_effort          high
+if {[info exists ::env(REPAIR_OPTIONS)]} {
+    source $::env(REPAIR_OPTIONS)
+}
+
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
