@@ -8,8 +8,20 @@
 // superblock that is due. The superblock deltas are loaded on such a header,
 // so their enable does not depend on head_valid. CONTROL drops head_valid from
 // the first check, which a header taken in the usual way must break.
+//
+// After a reset alone the decoder discards beats in TOKEN and DRAIN, which
+// must never meet a paired frame that is still live. The synchronized
+// entropy reset stays high for eight cycles or more (Broom-LF Specification,
+// section 2.3), so it is assumed high for two cycles at least: a frame that
+// pairs in the cycle in which the reset begins is then lost in the next.
 module stale_head_check (
+  input logic clk,
   input logic reset,
+  input logic entropy_reset_core,
+  input logic entropy_reset_seen,
+  input logic no_packet_since_reset,
+  input logic idle,
+  input logic waiting_packet,
   input logic waiting_header,
   input logic waiting_token,
   input logic seeking,
@@ -20,6 +32,12 @@ module stale_head_check (
   input logic head_is_header,
   input logic header_match
 );
+
+  logic entropy_reset_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    entropy_reset_before <= entropy_reset_seen;
+  end
 
 `ifdef CONTROL
   localparam bit STALE_ONLY = 1'b0;
@@ -33,22 +51,33 @@ module stale_head_check (
       assert (!(waiting_token && !lost && paired && !head_valid && head_is_header));
       assert (!(seeking && paired));
       assert (!(filing && !paired));
+      assert (!(no_packet_since_reset && paired && !lost && !idle)
+              || (waiting_packet && !head_valid && entropy_reset_seen && !entropy_reset_before));
+    end
+    if (entropy_reset_seen && !entropy_reset_before) begin
+      assume (entropy_reset_core);
     end
   end
 
 endmodule
 
 bind packet_decoder stale_head_check u_stale_head_check (
-  .reset          (reset),
-  .waiting_header (state == HEADER),
-  .waiting_token  (state == TOKEN),
-  .seeking        (state == SEEK),
-  .filing         (state == PACKET || state == HEADER || state == RECORDS),
-  .lost           (lost),
-  .paired         (current_paired),
-  .head_valid     (head_valid),
-  .head_is_header (head_kind == KIND_HEADER),
-  .header_match   (header_match)
+  .clk                   (clk),
+  .reset                 (reset),
+  .entropy_reset_core    (entropy_reset_core),
+  .entropy_reset_seen    (entropy_reset_seen),
+  .no_packet_since_reset (no_packet_since_reset),
+  .idle                  (state == IDLE),
+  .waiting_packet        (state == PACKET),
+  .waiting_header        (state == HEADER),
+  .waiting_token         (state == TOKEN),
+  .seeking               (state == SEEK),
+  .filing                (state == PACKET || state == HEADER || state == RECORDS),
+  .lost                  (lost),
+  .paired                (current_paired),
+  .head_valid            (head_valid),
+  .head_is_header        (head_kind == KIND_HEADER),
+  .header_match          (header_match)
 );
 
 // The FIFO's core side as the decoder sees it: the head loads whenever the
