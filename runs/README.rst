@@ -249,8 +249,55 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0
      - 116,908 placed cells
 
+   * - 23 first build, run 22's settings
+     - broom_lf
+     - ECO
+     - -43.8
+     - -0.38
+     - +11.1 (FF)
+     - not read
+     - not read
+     - 25,742 synthesized cells
+   * - 23 stage registers at the engines' pins
+     - broom_lf
+     - fill (stopped)
+     - -119.1
+     - -18.8
+     - not read
+     - not read
+     - not read
+     - 25,742 synthesized cells
+   * - 23 repair price 20, room for late nets
+     - broom_lf
+     - ECO
+     - -37.2
+     - -0.87
+     - +10.8 (FF)
+     - not read
+     - not read
+     - 25,742 synthesized cells
+   * - 23 packet decoder's reset rule
+     - lf_engine
+     - sign-off, release bars, layout of run 22
+     - +4.5
+     - 0
+     - +8.9 (FF)
+     - 0 edges short
+     - 0
+     - 114,271 placed cells
+   * - 23 packet decoder's reset rule
+     - broom_lf
+     - sign-off, release bars (mutants open)
+     - +2.7
+     - 0
+     - +13.1 (FF)
+     - 0 edges short
+     - 0
+     - 117,693 placed cells
+
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures
-``lf_engine_routed.png`` and ``broom_lf_routed.png`` are drawn from run 22's final DEFs. The
+``lf_engine_routed.png`` is drawn from run 22's final DEF and ``broom_lf_routed.png`` from
+run 23's. The
 trials of run 18 on the unused last-beat flag reached global route and detailed route and are
 described in its record. Run 19's and run 20's layouts belong to a revision that run 22 took up
 again with new top-level settings.
