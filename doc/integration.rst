@@ -129,14 +129,16 @@ The partitions leave reset together, two ``core_clk`` cycles after the top's cor
 The ready outputs follow the pins with the latencies below, counted in edges of the port's clock
 (Broom-LF Interface, section 6).
 
-================  ===============================  ===============================
-Ready output      Falls after its pin falls        Rises after its pin rises
-================  ===============================  ===============================
-pixel_in_ready    3rd core_clk edge                4th core_clk edge or later
-mode_info_ready   3rd entropy_clk edge, 6th at     4th entropy_clk edge or later
-                  most after core_rst_n            after the later of the two pins
-                                                   rises
-================  ===============================  ===============================
+================  ==================================  ===============================
+Ready output      Falls after its pin falls           Rises after its pin rises
+================  ==================================  ===============================
+pixel_in_ready    3rd core_clk edge                   4th core_clk edge or later
+mode_info_ready   3rd entropy_clk edge                4th entropy_clk edge or later
+                  (entropy_rst_n), 3rd entropy_clk    after the later of the two pins
+                  edge after the 2nd core_clk edge    rises
+                  (core_rst_n), the 6th at most at
+                  the rated clocks
+================  ==================================  ===============================
 
 A reset of one domain alone has the effect given below (Broom-LF Specification, section 2.3).
 
@@ -155,8 +157,8 @@ A reset of one domain alone has the effect given below (Broom-LF Specification, 
    * - ``entropy_rst_n`` alone
      - The FIFO and the mode-info assembly are flushed on both sides. The pixel stream keeps
        flowing and stays whole and in order, but superblocks of the frame in flight whose mode
-       info is lost leave unfiltered. Filtering resumes with the next frame whose configuration
-       packet arrives after the reset.
+       info is lost leave unfiltered. Filtering resumes with the next frame whose packet leads
+       its start beat (Broom-LF Interface, section 6).
 
 5 Source obligations
 ====================

@@ -439,14 +439,16 @@ before the first edge at which that logic is reset. It rises one cycle after the
 falls. The latencies are given below, counted in edges of the port's clock after the pin
 changes.
 
-=================  =============================  ==========================================
-Ready output       Falls after the pin falls      Rises after the pin rises
-=================  =============================  ==========================================
-pixel_in_ready     3rd core_clk edge              4th core_clk edge, or later
-mode_info_ready    3rd entropy_clk edge           4th entropy_clk edge, or later,
-                   (entropy_rst_n), 6th at most   after the later of the two pins
-                   (core_rst_n)                   rises
-=================  =============================  ==========================================
+=================  ==================================  ======================================
+Ready output       Falls after the pin falls           Rises after the pin rises
+=================  ==================================  ======================================
+pixel_in_ready     3rd core_clk edge                   4th core_clk edge, or later
+mode_info_ready    3rd entropy_clk edge                4th entropy_clk edge, or later,
+                   (entropy_rst_n), 3rd entropy_clk    after the later of the two pins
+                   edge after the 2nd core_clk edge    rises
+                   (core_rst_n), the 6th at most at
+                   the rated clocks
+=================  ==================================  ======================================
 
 The table of each domain's reset alone follows.
 

@@ -112,10 +112,9 @@ In each domain the synchronized reset is registered once more as the reset of th
 port enable register falls one cycle before that reset is asserted and rises one cycle after
 it is released. Each ready output is the AND of its unit's ready register and the port enable
 of its domain, so no port accepts a transfer at a clock edge where the logic behind it is in
-reset, and every ready output changes only on a rising edge of its own clock. A ready output
-falls at most six cycles of its clock after the pin (section 2.3 of the Broom-LF Interface
-gives the cycle counts). Clock-gate enables are forced on during reset, so registers behind a
-gate are reset too.
+reset, and every ready output changes only on a rising edge of its own clock. The Broom-LF
+Interface, section 6, gives the edges after which each ready output falls. Clock-gate enables
+are forced on during reset, so registers behind a gate are reset too.
 
 The synchronized core reset is registered once more under each partition, so all four engines
 leave reset in the same cycle. The partition's ``core_rst_n`` is therefore a synchronous input,
@@ -136,7 +135,7 @@ core alone     All core logic and the four partitions reset. Superblocks, output
 entropy alone  The FIFO and the mode-info assembly are flushed on both sides. Superblocks of the
                frame in flight whose mode info is no longer complete leave unfiltered, and the
                pixel stream stays whole and in order. Filtering resumes with the next frame whose
-               configuration packet arrives after the reset.
+               packet leads its start beat (Broom-LF Interface, section 6).
 =============  ===================================================================================
 
 The port-level detail of both cases is given in the Broom-LF Interface, section 6.
