@@ -471,3 +471,152 @@ foreach arrival $after { if {$arrival < $floor} { incr short } }
 puts [format "Clock trim: registers at %s from %.1f to %.1f ps after %d buffers, %d still under the floor" $corner \
     [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [dict size $trims] $short]
 via_figures "clock trim"
+
+# ----------------------------------------------------------------------------
+# Gate-only leaves
+# ----------------------------------------------------------------------------
+
+# Each leaf buffer that drives clock gates alone adds two pin stacks below
+# the trunk layers. On the short entropy tree those stacks held the share on
+# the trunk layers under 95%, so sibling leaves of that kind are merged here,
+# where the rest of the layout stays as routed: the nearest pair of a net
+# goes first, the weaker buffer's gates move to the stronger, and a merge
+# stands only while the estimated slew at its gates keeps the via margin
+# under the clock limit. The gates keep their depth in the tree.
+proc gate_only_leaves {port_name} {
+    set port [[ord::get_db_block] findBTerm $port_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "gate-only leaves: no clock port $port_name" }
+    set pending [list [$port getNet]]
+    set seen {}
+    set leaves {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set loads 0
+            set gates 0
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                if {[string match ICG* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+                    incr gates
+                }
+            }
+            if {$loads && $gates == $loads && [regexp {^BUFx[0-9]+} [[$inst getMaster] getName]]} {
+                dict lappend leaves [$net getName] $inst
+            } else {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc buffer_strength {inst} {
+    regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> size
+    return $size
+}
+
+proc inst_distance {first second} {
+    lassign [$first getLocation] first_x first_y
+    lassign [$second getLocation] second_x second_y
+    ord::dbu_to_microns [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+proc load_pins {net} {
+    lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set value [get_property $pin slew_max_rise]
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+    return $worst
+}
+
+proc move_loads {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+if {[info exists clock_gate_leaf_clocks] && [llength $clock_gate_leaf_clocks]} {
+    set hold_floor [expr {min($vt_hold_margin, [worst_slack -min])}]
+    set slew_ceiling [expr {$clock_slew_limit * (1.0 - $via_slew_margin / 100.0)}]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    set merged {}
+    set rerouted {}
+    foreach port_name $clock_gate_leaf_clocks {
+        dict for {parent insts} [gate_only_leaves $port_name] {
+            while {[llength $insts] > 1} {
+                set pair {}
+                set nearest 1e30
+                foreach first $insts {
+                    foreach second $insts {
+                        if {$first eq $second || [buffer_strength $first] < [buffer_strength $second]} continue
+                        if {[buffer_strength $first] == [buffer_strength $second] \
+                            && [string compare [$first getName] [$second getName]] > 0} continue
+                        set distance [inst_distance $first $second]
+                        if {$distance < $nearest} {
+                            set nearest $distance
+                            set pair [list $first $second]
+                        }
+                    }
+                }
+                lassign $pair keep drop
+                set keep_net [[$keep findITerm Y] getNet]
+                set drop_net [[$drop findITerm Y] getNet]
+                set pins [load_pins $drop_net]
+                move_loads $pins $keep_net
+                estimate_parasitics -placement
+                set slew [worst_load_slew $keep_net]
+                set insts [lsearch -all -inline -not -exact $insts $drop]
+                if {$slew > $slew_ceiling} {
+                    move_loads $pins $drop_net
+                    estimate_parasitics -placement
+                    puts [format "Gate-only leaves: %s stays apart from %s, %.1f ps at %.1f um" \
+                        [$drop getName] [$keep getName] $slew $nearest]
+                    continue
+                }
+                puts [format "Gate-only leaves: %s into %s, %d gates at %.1f ps over %.1f um" \
+                    [$drop getName] [$keep getName] [llength [load_pins $keep_net]] $slew $nearest]
+                lappend merged $drop
+                dict unset rerouted [$drop_net getName]
+                dict set rerouted [$keep_net getName] $keep_net
+            }
+        }
+    }
+    foreach inst $merged {
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        dict set rerouted [$input getName] $input
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "Gate-only leaves: [llength $merged] buffers merged into their siblings"
+    global_route -end_incremental
+    if {[llength $merged]} {
+        detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+            -output_drc $results/6_1_eco_drc.rpt -verbose 1
+        read_via_parasitics
+        via_figures "gate-only leaves routed"
+        if {[worst_slack -min] < $hold_floor} {
+            repair_hold_on_extracted_wires $extraction_rules
+            read_via_parasitics
+        }
+        via_figures "gate-only leaves"
+    }
+}

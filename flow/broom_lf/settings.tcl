@@ -191,6 +191,10 @@ set clock_trim_step     30      ;# ps, the buffer's delay at SS, for the ceiling
 set clock_trim_spread   86      ;# ps, leaves whose earliest register comes further ahead of the latest
 set clock_trim_setup_room 40    ;# ps, least setup slack of the paths a trimmed leaf launches
 
+# Clocks whose sibling leaf buffers ahead of clock gates alone merge after routing
+set clock_gate_leaf_clocks {entropy_clk}
+set clock_slew_limit       40      ;# ps, the SDC's
+
 # ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
