@@ -13,6 +13,14 @@ rm -rf "$out"
 mkdir -p "$out"
 failed=0
 
+for tool in python3 sby yosys yosys-smtbmc yices-smt2 verilator; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "$tool not found"
+        echo "Top survivors: FAIL"
+        exit 1
+    fi
+done
+
 # ----------------------------------------------------------------------------
 # Mutant copies
 # ----------------------------------------------------------------------------
@@ -58,12 +66,15 @@ mutate rtl/top/line_column_state.sv "$out/control/line_column_state_mutant.sv" l
 # relation within its budget (400 s for lf_vertical, 300 s for the decoder
 # with the FIFO head). Their proofs are property proofs in SymbiYosys.
 #
-# $1 run name, $2 verdict it must reach (PASS or FAIL), $3 harness top, $4 mode
-# and depth, $5 extra read_slang options, then the files. The RTL's own
-# assertions need invariants of their own under free inputs, so only the
-# harness's checks are kept.
+# $1 run name, $2 verdict it must reach (PASS, or FAIL and optionally the
+# label of the check that must fail), $3 harness top, $4 mode and depth, $5
+# extra read_slang options, then the files. The RTL's own assertions need
+# invariants of their own under free inputs, so only the harness's checks are
+# kept. A latch clock gate model is turned into a clock enable, so proofs that
+# read FIFO data still run on one clock.
 prove() {
-    local name=$1 verdict=$2 top=$3 mode=$4 options=$5
+    local name=$1 expected=$2 verdict=${2%% *} check="" top=$3 mode=$4 options=$5
+    [ "$verdict" != "$expected" ] && check=${expected#* }
     shift 5
     local harness
     harness=$(basename "${@: -1}")
@@ -84,6 +95,8 @@ read_slang $options --top $top $(for file in "$@"; do printf '%s ' "$(basename "
 hierarchy -top $top
 proc
 flatten
+opt_clean
+formalff -declockgate
 chformal -remove t:\$check a:src=$harness:* %d
 memory_map
 prep -top $top
@@ -97,10 +110,11 @@ EOF
     result=$(grep -o 'DONE ([A-Z]*' "$out/$name.log" | tail -1 | sed 's/DONE (//')
     if [ "$verdict" = PASS ] && [ "$result" = PASS ]; then
         echo "  $name: proved ($((SECONDS - start)) s)"
-    elif [ "$verdict" = FAIL ] && [ "$result" = FAIL ]; then
-        echo "  $name: failed as it must ($((SECONDS - start)) s)"
+    elif [ "$verdict" = FAIL ] && [ "$result" = FAIL ] \
+        && { [ -z "$check" ] || grep -q "failed assertion $top\.$check at" "$out/$name.log"; }; then
+        echo "  $name: failed as it must${check:+ on $check} ($((SECONDS - start)) s)"
     else
-        echo "  $name: ${result:-no verdict}, $verdict needed, see $out/$name.log"
+        echo "  $name: ${result:-no verdict}, $expected needed, see $out/$name.log"
         failed=1
     fi
 }
@@ -121,6 +135,68 @@ echo "Mutant 7, head_valid stuck at 1 in the delta_lf enable:"
 prove stale_head PASS stale_head "prove 4" "" $head_files
 # shellcheck disable=SC2086
 prove stale_head_control FAIL stale_head "bmc 40" "-D CONTROL" $head_files
+
+# ----------------------------------------------------------------------------
+# West steering proofs
+# ----------------------------------------------------------------------------
+
+# Mutant 18 needs a steered west write. The sender bounds the west strip and
+# the shared edge the returned strip at their own ports, and under those two
+# bounds the arrivals never steer. Two harnesses hold blocks of RTL text, each
+# of which must occur once in its source file as it stands.
+sender_files="rtl/engine/lf_engine_pkg.sv rtl/engine/lf_assertion_arm.sv rtl/engine/lf_fifo.sv
+    tests/survivors/clock_gate_latch.sv rtl/engine/lf_sender.sv tests/survivors/west_sender_rate.sv"
+edge_files="rtl/broom_lf_pkg.sv rtl/engine/lf_engine_pkg.sv rtl/engine/lf_assertion_arm.sv rtl/engine/lf_fifo.sv
+    tests/survivors/clock_gate_latch.sv rtl/engine/lf_shared_edge.sv tests/survivors/return_bank_steps.sv"
+steer_files="rtl/engine/lf_engine_pkg.sv rtl/engine/lf_assertion_arm.sv rtl/engine/lf_fifo.sv
+    tests/survivors/clock_gate_latch.sv tests/survivors/sram_blank.sv rtl/engine/lf_banks.sv
+    tests/survivors/west_steer_never.sv"
+
+echo "Mutant 18, no steered west write while test_mode is low:"
+python3 -B - tests/survivors/return_bank_steps.sv tests/survivors/west_steer_never.sv <<'EOF' || failed=1
+import glob
+import re
+import sys
+
+def occurrences(source, block):
+    paths = glob.glob("rtl/**/" + source, recursive=True)
+    return sum(open(path).read().count(block) for path in paths)
+
+for harness in sys.argv[1:]:
+    text = open(harness).read()
+    blocks = re.findall(r"^ *// From (\w+\.sv)\n(.*?)^ *// End of \1 text\n", text, re.S | re.M)
+    missing = [(source, block) for source, block in blocks if occurrences(source, block) != 1]
+    name = harness.split("/")[-1][:-3]
+    if not blocks:
+        print("  %s: no block of RTL text" % name)
+        sys.exit(1)
+    if missing:
+        first = missing[0][1].strip().split("\n")[0]
+        print("  %s: %d of %d blocks of RTL text not found once, first in %s: %s"
+              % (name, len(missing), len(blocks), missing[0][0], first))
+        sys.exit(1)
+    sources = " and ".join(sorted({source for source, block in blocks}))
+    found = "its block" if len(blocks) == 1 else "all %d blocks" % len(blocks)
+    print("  %s: %s of RTL text found once in %s" % (name, found, sources))
+EOF
+
+# shellcheck disable=SC2086
+prove west_sender_rate PASS west_sender_rate "prove 6" "" $sender_files
+# shellcheck disable=SC2086
+prove west_sender_rate_control "FAIL back_to_back" west_sender_rate "bmc 30" "-D CONTROL" $sender_files
+# shellcheck disable=SC2086
+prove return_bank_steps PASS return_bank_steps "prove 6" "" $edge_files
+# shellcheck disable=SC2086
+prove return_bank_steps_control "FAIL back_to_back" return_bank_steps "bmc 30" "-D CONTROL" $edge_files
+# shellcheck disable=SC2086
+prove west_steer_never PASS west_steer_never "prove 8" "" $steer_files
+# shellcheck disable=SC2086
+prove west_steer_never_control "FAIL two_entries" west_steer_never "bmc 30" "-D CONTROL" $steer_files
+# shellcheck disable=SC2086
+prove west_steer_never_any_west_rate "FAIL steered" west_steer_never "bmc 30" "-D WITHOUT_WEST_RATE" $steer_files
+# shellcheck disable=SC2086
+prove west_steer_never_any_return_bank "FAIL steered" west_steer_never "bmc 30" "-D WITHOUT_RETURN_STEPS" \
+    $steer_files
 
 # ----------------------------------------------------------------------------
 # Equivalence of the column state
