@@ -294,10 +294,46 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0 edges short
      - 0
      - 117,693 placed cells
+   * - 24 entropy gate-only leaves out, tree stage
+     - broom_lf
+     - ECO
+     - -59.5
+     - -1.14
+     - +7.2 (FF)
+     - not read
+     - not read
+     - 25,721 synthesized cells
+   * - 24 entropy gate-only leaves out, ECO
+     - broom_lf
+     - ECO
+     - +2.9
+     - 0
+     - +12.7 (FF)
+     - not read
+     - not read
+     - 25,721 synthesized cells
+   * - 24 entropy trunk share
+     - lf_engine
+     - sign-off, release bars, layout of run 22
+     - +4.5
+     - 0
+     - +8.9 (FF)
+     - 0 edges short
+     - 0
+     - 114,271 placed cells
+   * - 24 entropy trunk share
+     - broom_lf
+     - sign-off, release bars (mutants open)
+     - +2.7
+     - 0
+     - +12.0 (FF)
+     - 0 edges short
+     - 0
+     - 117,682 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures
 ``lf_engine_routed.png`` is drawn from run 22's final DEF and ``broom_lf_routed.png`` from
-run 23's. The
+run 24's. The
 trials of run 18 on the unused last-beat flag reached global route and detailed route and are
 described in its record. Run 19's and run 20's layouts belong to a revision that run 22 took up
 again with new top-level settings.

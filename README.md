@@ -11,7 +11,7 @@ engine with two superblock buffers in eight SRAM macros), hardened once and plac
 
 ![Routed top broom_lf with its four partitions](runs/broom_lf_routed.png)
 
-The routed top of run 23 is shown, with the four partitions along the north edge and the
+The routed top of run 24 is shown, with the four partitions along the north edge and the
 thirteen line-buffer macros in facing pairs along the south edge. VP9 is not supported: its
 16-wide filter reads eight rows above in every plane, which needs 5,160 line-buffer words
 against the 3,328 of the thirteen macros (Broom-LF Specification, section 1).
@@ -22,17 +22,20 @@ The current RTL carries these changes over release 1.0: the partition's west str
 the returned strip's bank, chroma stays unfiltered when both luma frame levels are 0, and after
 a reset of one domain alone the packet decoder discards the mode-info stream ahead of the first
 packet and passes a frame unfiltered when the stream is empty and no packet is owed (Broom-LF
-Interface, section 6). Run 23 relaid the top for the last change, kept the partition's layout
-of run 22, and ran `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit 3839ad0
-(`runs/23_reset_rule_signoff.rst`). The partition is signed off. The top is not: every check of
-its release run passed except the mutant check, which catches 25 of 30 mutants where 26 are
-needed (`signoff/pending`). The hand-off step also failed, on the top's trunk report (below).
-The steps of that run are listed below.
+Interface, section 6). Run 23 relaid the top for the last change. Run 24 added a last step to
+the top's ECO, which merges sibling leaf buffers that drive only clock gates on the entropy
+tree, so that its trunk keeps 95% on the trunk layers by the routed shapes, and ran `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit b773886 (`runs/24_entropy_trunk_signoff.rst`).
+The partition kept its layout of run 22 and is signed off. The top is not: every check of its
+release run passed except the mutant check, which catches 25 of 30 mutants where 26 are needed
+(`signoff/pending`). Proofs now show four of its five survivors out of reach of the top's pins,
+and the fifth rests on a timing argument (`tests/top_survivors.rst`). The steps of that run are
+listed below.
 
 | Step | Verdict | Figure |
 |---|---|---|
 | `signoff run signoff/lf_engine.toml --release` | SIGNOFF PASS, 29 checks | setup +4.5 ps at SS, hold +8.9 ps at FF |
-| `signoff run signoff/broom_lf.toml --release` | SIGNOFF FAIL, 29 passed, mutants failed (open item) | setup +2.7 ps at SS, hold +13.1 ps at FF |
+| `signoff run signoff/broom_lf.toml --release` | SIGNOFF FAIL, 29 passed, mutants failed (open item) | setup +2.7 ps at SS, hold +12.0 ps at FF |
 | `checks/flat_timing.sh broom_lf` | PASS | setup +12.3 ps, hold +8.9 ps; clock spread 92.3 ps |
 | `checks/scan_shift.sh lf_engine` | PASS | 36 chains of 565 to 587 flops |
 | `checks/scan_shift.sh broom_lf` | PASS | 172 chains of 268 to 587 flops, 96,992 scan flops |
@@ -40,39 +43,41 @@ The steps of that run are listed below.
 | `checks/slvt_share.py` | PASS at both levels | 14.7% and 22.7% |
 | `checks/trunk_share.py` | PASS at both levels | 99.3% on M5-M6, 98.5% on M6-M7 |
 | `checks/floorplan_sizes.py` | PASS at both levels | 55.4% utilization, channels 7.99 to 8.05 um |
-| `make handoff` | FAIL | the top's trunk report: `entropy_clk` 94.86% on M6-M7 by the database's shapes |
-| `bash tests/top_survivors.sh` | PASS (run by hand) | proofs of mutants 1, 7 and 9; no steered west write in 28 top runs |
+| `make handoff` | PASS | 17 views read back; top trunk report `core_clk` 96.1%, `entropy_clk` 95.7% on M6-M7 by routed shapes |
+| `bash tests/top_survivors.sh` | PASS (run by hand at 831d81c) | proofs of mutants 1, 7, 9 and 18 with their controls; no steered west write in 28 top runs |
+| `bash tests/survivor_assertions.sh` | PASS (run by hand at 6a99d69) | proof of the partition's control mutant 109 and its control; four mutants stopped by their assertions |
 
 Release 1.0 is commit 7cfc934, before these changes. One `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone (run 18, `runs/18_clean_signoff.rst`) signed it off
 at both levels with every own check passing, and run 21 repeated that at commit fc955f9.
 
 What is closed: the partition is signed off at the release bars, the planned sizes and the die
-areas meet the limits set at RTL freeze, and the integration notes (`doc/integration.rst`)
-are in place.
+areas meet the limits set at RTL freeze, both clocks' trunks keep 95% on the trunk layers by
+routed shapes, `make handoff` gathers and reads back every view, and the integration notes
+(`doc/integration.rst`) are in place.
 
 What is open:
 
-- The top's mutant check catches 25 of 30 where 26 are needed. Release 1.0's four survivors are
-  proved or argued out of reach of the top's pins. The fifth, bit 42 of the west arrivals'
-  second entry in `u_engine2`, is read only by a steered west write, which no run of either top
-  bench and none of 3,000 random frame-size cases brought about, while the partition bench
-  reaches it. That no top-level input reaches it is not shown (`tests/top_survivors.rst`,
-  section 7). The top's control survivors 94 and 97 are not argued.
-- The top's trunk report, a hand-off view, fails on `entropy_clk`: 94.86% of its 697 um of
-  trunk shapes lie on M6-M7, against 95%. The shortfall is 36 um of via landings on M2 to M5,
-  most of them on 23 short nets from leaf buffers to the entropy domain's clock gates. The DEF
-  centrelines of both clocks give 98.5% (`checks/trunk_share.py`), and `core_clk` reads 96.1% by
-  shapes. Because of it `make handoff` stops before gathering the views, so no hand-off folder
-  was built for this revision.
+- The top's mutant check catches 25 of 30 where 26 are needed, so the top is not signed off.
+  No input at the top's pins reaches any of the five survivors by the evidence of
+  `tests/top_survivors.rst`: mutants 1, 7 and 9 are proved on the RTL, mutant 18 (bit 42 of the
+  west arrivals' second entry in `u_engine2`) rests on three proofs of the engines' strip logic
+  with `test_mode` low, joined by an argued link between the engines, and mutant 8 on a timing
+  argument that a monitor in every top-level run bears out. No test at the top's pins is known
+  that could catch them, and the draw and the design stay as they are. The top's control survivors 94 and 97 are not
+  argued.
 - The top closes setup with little margin and only at the layout tool's high effort
-  (`flow/broom_lf/settings.tcl`): its ECO ended at +2.9 ps at SS, and a small RTL change moved
-  the first build of this revision to -43.8 ps.
-- The partition's own bench leaves four new survivors of its draw: 32 (`reset` stuck at 1 in
-  the logic of `pixel_last`) and control mutants 105, 108 and 109 in the west ready register
-  and the west arrivals. The pin bench catches the first three; 109, a slot enable of the west
-  arrivals stuck at 1, survives both benches and has no argument or assertion yet
-  (`tests/survivors.rst`). The partition meets both bars without them.
+  (`flow/broom_lf/settings.tcl`): its ECO ended at +2.9 ps at SS, and changes before the ECO
+  move it by tens of picoseconds (run 23's first build -43.8 ps, run 24's first form of the
+  entropy trunk change -59.5 ps).
+- The entropy tree's register skew rose from 18.9 to 26.8 ps at SS with the merged leaf
+  buffers, and four of its gate-only leaf buffers stay apart, because merging them would take
+  their gates' slew past the margin (`runs/24_entropy_trunk_signoff.rst`).
+- The partition's own bench leaves four survivors of its draw: 32 (`reset` stuck at 1 in the
+  logic of `pixel_last`) and control mutants 105, 108 and 109 in the west ready register and
+  the west arrivals. The pin bench catches the first three, and a proof shows 109 out of reach
+  of the partition's pins, with its reset-cycle case argued (`tests/survivors.rst`). The
+  partition meets both bars without them.
 - The partitions' `pixel_out_last` output is left open by the top. Three trials of removing
   or using it moved the synthesized netlist and were not kept (Broom-LF Design Review,
   section 4).
@@ -88,33 +93,33 @@ What is open:
 
 The table holds every target of the specification against the last measured figure and the run
 that measured it. Runs are described in `runs/`. Sign-off figures come from the release-bar runs
-of run 23 at both levels (`make signoff` from a clean clone).
+of run 24 at both levels (`make signoff` from a clean clone).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles, worst-case superblock | at most 3,400 | 3,277 | bench, workload run |
 | Cycles between output units, sustained | at most 850 | 787 (5.7 Gpixel/s of luma) | bench, workload run |
-| Partition setup, SS / FF, func | no negative slack | +4.5 / +182.7 ps (shift +3,641 / +3,819 ps) | sign-off, run 23 (layout of run 22) |
-| Partition hold, SS / FF | no negative slack | +24.1 / +8.9 ps in func and shift | sign-off, run 23 |
-| Top setup, SS / FF, func | no negative slack | +2.7 / +273.8 ps (shift +293.4 / +573.1 ps), TNS 0 | sign-off, run 23 |
-| Top hold, SS / FF | no negative slack | +31.7 / +13.1 ps in func and shift | sign-off, run 23 |
-| Flat timing across both levels, register paths | no negative slack | func SS +12.3 / +24.1 ps (setup / hold), FF +386.0 / +8.9; shift SS +389.9 / +24.1, FF +639.6 / +8.9 | checks/flat_timing.sh, run 23 |
-| Transition, data and clock | 70 ps, 40 ps | both levels pass (partition data 60.6 ps at SS, clock 21.9 ps at TT; top data 68.3 ps at SS on `scan_out[48]`, clock 23.4 ps) | sign-off, run 23 |
-| Clock skew at the registers | at most 100 ps | registers of one clock across both levels within 92.3 ps at SS and 49.3 ps at FF, port registers at the partition pins 84.9 and 47.9 ps (flat, SRAM clock pins led on purpose and left out); sign-off reads 78.0 ps for the partition and 87.9 ps for the top's own registers | checks/flat_timing.sh and sign-off, run 23 |
-| Partition utilization | 56% | 55.4% routed | sign-off, run 23 |
-| Die area | at most 51,700 and 432,000 um2 | 51,560 and 431,260 um2 | sign-off goals, run 23 |
-| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 23 |
-| Trunk wire on trunk layers | at least 95% | DEF centrelines: partition 99.3% (M5-M6), top 98.5% (M6-M7). Routed shapes with via landings (trunk report): partition 97.0%; top `core_clk` 96.1% and `entropy_clk` 94.86%, which misses | checks/trunk_share.py and the trunk report, run 23 |
-| SLVT share | at most 25% of cells | partition 14.7%, top 22.7% | checks/slvt_share.py, run 23 |
-| Static IR drop per level | 1.0% | partition 0.51% (VSS), 0.39% (VDD); top 0.92% | sign-off, run 23 |
-| Scan chains | at most about 600 flops | partition 36 of 565-587, top 172 of 268-587, each shifted through in simulation | checks/scan_shift.sh, run 23 |
+| Partition setup, SS / FF, func | no negative slack | +4.5 / +182.7 ps (shift +3,641 / +3,819 ps) | sign-off, run 24 (layout of run 22) |
+| Partition hold, SS / FF | no negative slack | +24.1 / +8.9 ps in func and shift | sign-off, run 24 |
+| Top setup, SS / FF, func | no negative slack | +2.7 / +273.8 ps (shift +293.4 / +573.1 ps), TNS 0 | sign-off, run 24 |
+| Top hold, SS / FF | no negative slack | +31.7 / +12.0 ps in func and shift | sign-off, run 24 |
+| Flat timing across both levels, register paths | no negative slack | func SS +12.3 / +24.1 ps (setup / hold), FF +386.0 / +8.9; shift SS +389.9 / +24.1, FF +639.6 / +8.9 | checks/flat_timing.sh, run 24 |
+| Transition, data and clock | 70 ps, 40 ps | both levels pass (partition data 60.6 ps at SS, clock 21.9 ps at TT; top data 68.3 ps at SS on `scan_out[48]`, clock 23.4 ps) | sign-off, run 24 |
+| Clock skew at the registers | at most 100 ps | registers of one clock across both levels within 92.3 ps at SS and 49.3 ps at FF, port registers at the partition pins 84.9 and 47.9 ps (flat, SRAM clock pins led on purpose and left out); sign-off reads 78.0 ps for the partition and 87.9 ps for the top's own registers | checks/flat_timing.sh and sign-off, run 24 |
+| Partition utilization | 56% | 55.4% routed | sign-off, run 24 |
+| Die area | at most 51,700 and 432,000 um2 | 51,560 and 431,260 um2 | sign-off goals, run 24 |
+| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 24 |
+| Trunk wire on trunk layers | at least 95% | DEF centrelines: partition 99.3% (M5-M6), top 98.5% (M6-M7). Routed shapes with via landings (trunk report): partition 97.0%; top `core_clk` 96.1% and `entropy_clk` 95.7% | checks/trunk_share.py and the trunk report, run 24 |
+| SLVT share | at most 25% of cells | partition 14.7%, top 22.7% | checks/slvt_share.py, run 24 |
+| Static IR drop per level | 1.0% | partition 0.51% (VSS), 0.39% (VDD); top 0.92% | sign-off, run 24 |
+| Scan chains | at most about 600 flops | partition 36 of 565-587, top 172 of 268-587, each shifted through in simulation | checks/scan_shift.sh, run 24 |
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
 | Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
-| Coverage, lines and branches | 90% | partition 99.8%, 99.2%; top 98.7%, 98.6% (own bench alone) | sign-off, run 23 |
-| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 25 and 17, which misses the first bar (`signoff/pending`) | sign-off, run 23 |
-| Synthesized cells, partition / top | estimate 26,000 / 17,000; planned 60,000 / 26,000 (size check at 1.5 times) | 59,852 / 25,721 | sign-off, run 23 |
-| Placed cells, partition / top | estimate 26,000 / 17,000, about 121,000 for the block; no planned size | 114,271 / 117,693, 4 x 114,271 + 117,693 = 574,777 for the block | sign-off, run 23 (Broom-LF Specification, section 11) |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top FAIL on its mutant check alone (29 checks passed), both at the release bars | run 23 |
+| Coverage, lines and branches | 90% | partition 99.8%, 99.2%; top 98.7%, 98.6% (own bench alone) | sign-off, run 24 |
+| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 25 and 17, which misses the first bar (`signoff/pending`) | sign-off, run 24 |
+| Synthesized cells, partition / top | estimate 26,000 / 17,000; planned 60,000 / 26,000 (size check at 1.5 times) | 59,852 / 25,721 | sign-off, run 24 |
+| Placed cells, partition / top | estimate 26,000 / 17,000, about 121,000 for the block; no planned size | 114,271 / 117,682, 4 x 114,271 + 117,682 = 574,766 for the block | sign-off, run 24 (Broom-LF Specification, section 11) |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top FAIL on its mutant check alone (29 checks passed), both at the release bars | run 24 |
 
 ## Use
 
@@ -129,8 +134,8 @@ lives in `tools/`.
 | `make handoff-check` | reads every view of `build/handoff` once in a fresh session |
 | `make trunk-report` | the clock trunk report of each level from its final database |
 | `make signoff` | rebuilds every level from a clean checkout and runs `signoff` at each level and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `bash tests/survivor_assertions.sh` | shows that each surviving partition mutant stops on its assertion (part of `make ci`) |
-| `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches three of the top's surviving mutants; watches the edge-word pool of mutant 8, the return queues of control survivor 92 and the west steering of mutant 18 in every top-level run; and shows that the second-entry check stops mutant 18 in the partition bench (`tests/top_survivors.rst`) |
+| `bash tests/survivor_assertions.sh` | proves that no input at the partition's pins reaches control mutant 109, and shows that each surviving partition mutant stops on its assertion (part of `make ci`) |
+| `bash tests/top_survivors.sh` | proves that no input at the top's pins reaches four of the top's surviving mutants (18 with `test_mode` low and an argued link between the engines); watches the edge-word pool of mutant 8, the return queues of control survivor 92 and the west steering of mutant 18 in every top-level run; and shows that the second-entry check stops mutant 18 in the partition bench (`tests/top_survivors.rst`) |
 | `python3 tests/survivors/steer_search.py` | runs the top bench that `tests/top_survivors.sh` built on 3,000 random three-frame cases and sums its west steering figures |
 | `make cases` | regenerates the bench cases from the reference model |
 
