@@ -2,19 +2,19 @@ name,figure,value
 broom_lf,bench_engine_cycles,3277
 broom_lf,bench_narrow_superblock_cycles,1428
 broom_lf,bench_superblock_cycles,787
-broom_lf,cell_area_um2,16478.1
+broom_lf,cell_area_um2,16475.2
 broom_lf,core_area_um2,427964
 broom_lf,die_area_um2,431256
 broom_lf,excepted_endpoints,656
 broom_lf,exceptions,10
-broom_lf,hold_slack_ns,0.013099
+broom_lf,hold_slack_ns,0.012044
 broom_lf,max_delays_ns,0.909
 broom_lf,period_ns,0.909
-broom_lf,power_mw,231.303
-broom_lf,setup_slack_ns,0.002672
+broom_lf,power_mw,231.249
+broom_lf,setup_slack_ns,0.002687
 broom_lf,synth_cells,25721
 broom_lf,timed_endpoints,70152
-broom_lf,wire_length_um,2.12091e+06
+broom_lf,wire_length_um,2.12092e+06
 lf_engine,bench_engine_cycles,3277
 lf_engine,bench_narrow_superblock_cycles,1428
 lf_engine,bench_superblock_cycles,787
