@@ -139,5 +139,8 @@ The trunk report's lines for the top follow. ::
 5 Not run
 =========
 
-The merge step was not tried on ``core_clk``, whose trunk reads 96.1%, because a change
+The test command (``.ci/run``) ran once at commit e324094 from a fresh clone on this machine with
+an empty HOME: all 16 steps passed in 10 minutes, among them the function groups of both levels
+with mutants, where the top's mutant item stands open, and ``tests/survivor_assertions.sh`` with
+the new proof. The merge step was not tried on ``core_clk``, whose trunk reads 96.1%, because a change
 ahead of the ECO moves the top's setup by tens of picoseconds, as the first form showed.
