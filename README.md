@@ -64,8 +64,13 @@ What is open:
   west arrivals' second entry in `u_engine2`) rests on three proofs of the engines' strip logic
   with `test_mode` low, joined by an argued link between the engines, and mutant 8 on a timing
   argument that a monitor in every top-level run bears out. No test at the top's pins is known
-  that could catch them, and the draw and the design stay as they are. The top's control survivors 94 and 97 are not
-  argued.
+  that could catch them, and the draw and the design stay as they are. The top's control
+  survivors 94 and 97 are not argued. Mutant 97, the write pointer of `u_engine1`'s west
+  arrivals, shows only after two beats have gone into that queue's slots, which happens only
+  while it holds two entries, and no run of the design's bench brings that about. A study of
+  1,200 random-size runs saw two entries queued in 11 cycles, 2 of them outside `u_engine2`,
+  so a case that catches it may exist, but none was built, and the design's bench is at its
+  limit of 12 runs.
 - The top closes setup with little margin and only at the layout tool's high effort
   (`flow/broom_lf/settings.tcl`): its ECO ended at +2.9 ps at SS, and changes before the ECO
   move it by tens of picoseconds (run 23's first build -43.8 ps, run 24's first form of the
