@@ -110,6 +110,29 @@ proc on_port_tree {net} {
 # A tap far from its gate feeds it through a repeater halfway along, because
 # the long wire behind a tree buffer breaks the clock slew limit at the gate.
 # With macro_tap_spacing set, repeaters stand at most that far apart instead.
+# With macro_tap_stub set, the first repeater stands that far from the tap's
+# driver, so that the tree net, which the builder sized without the tap,
+# takes only a short stub; the rest of the way is split as above.
+proc tap_positions {reach} {
+    set positions {}
+    set start 0.0
+    if {[info exists ::macro_tap_stub] && $reach > 2 * $::macro_tap_stub} {
+        set start $::macro_tap_stub
+        lappend positions $start
+    } elseif {$reach <= $::macro_tap_reach} {
+        return {}
+    }
+    set rest [expr {$reach - $start}]
+    set count [expr {$rest > $::macro_tap_reach ? 1 : 0}]
+    if {[info exists ::macro_tap_spacing]} {
+        set count [expr {max(0, int(ceil($rest / $::macro_tap_spacing)) - 1)}]
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend positions [expr {$start + $rest * $index / ($count + 1)}]
+    }
+    return $positions
+}
+
 proc tap_gate {gate tap} {
     set clock_pin [$gate findITerm CLK]
     $clock_pin connect $tap
@@ -118,23 +141,15 @@ proc tap_gate {gate tap} {
     lassign [$driver getLocation] driver_x driver_y
     lassign [$gate getLocation] gate_x gate_y
     set reach [ord::dbu_to_microns [expr {abs($driver_x - $gate_x) + abs($driver_y - $gate_y)}]]
-    if {$reach <= $::macro_tap_reach} { return "" }
-    set count 1
-    if {[info exists ::macro_tap_spacing]} {
-        set count [expr {max(1, int(ceil($reach / $::macro_tap_spacing)) - 1)}]
-    }
+    set positions [tap_positions $reach]
     set name [string map {\\ "" [ _ ] "" . _} [$gate getName]]
     set loads [get_pins [pin_name $clock_pin]]
     set repeaters {}
-    for {set index $count} {$index > 0} {incr index -1} {
-        if {$count == 1} {
-            set x [ord::dbu_to_microns [expr {($driver_x + $gate_x) / 2}]]
-            set y [ord::dbu_to_microns [expr {($driver_y + $gate_y) / 2}]]
-        } else {
-            set share [expr {double($index) / ($count + 1)}]
-            set x [ord::dbu_to_microns [expr {round($driver_x + $share * ($gate_x - $driver_x))}]]
-            set y [ord::dbu_to_microns [expr {round($driver_y + $share * ($gate_y - $driver_y))}]]
-        }
+    # From the gate back to the driver, each repeater driving the one before
+    foreach distance [lreverse $positions] {
+        set share [expr {$distance / $reach}]
+        set x [ord::dbu_to_microns [expr {round($driver_x + $share * ($gate_x - $driver_x))}]]
+        set y [ord::dbu_to_microns [expr {round($driver_y + $share * ($gate_y - $driver_y))}]]
         set repeater [get_full_name [insert_buffer -buffer_cell $::macro_tap_repeater -load_pins $loads \
             -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap]]
         set loads [get_pins $repeater/A]
@@ -207,6 +222,59 @@ dict for {gate macro_pin} $macro_gates {
     puts [format "Clock tree: %s taps %s, %d levels above its leaf%s, %.1f ps ahead of %d drivers at %s" \
         [$gate getName] [$tap getName] $level [expr {$repeater eq "" ? "" : " through $repeater"}] \
         $lead [llength $drivers] $tap_corner]
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------------
+
+# The builder sizes its buffers for the kit's slew limits, not for the SDC's
+# limit on clock paths, and the taps hang their stubs on nets that it sized
+# without them. Each buffer or clock gate whose net reaches the clock limit,
+# less a margin for what routing changes, takes the next stronger cell of
+# its list (clock_repair_buffers, clock_repair_gates), for a few rounds.
+proc clock_slew_drivers {ceiling} {
+    set_max_transition $ceiling -clock_path [all_clocks]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    read_constraints
+    set drivers {}
+    foreach {- pin_name limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        if {abs($limit - $ceiling) > 0.01} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
+        }
+    }
+    return $drivers
+}
+
+if {[info exists clock_repair_buffers]} {
+    set ceiling [expr {$clock_slew_limit * (1.0 - $clock_tree_slew_margin / 100.0)}]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set drivers [clock_slew_drivers $ceiling]
+        set resized 0
+        foreach inst $drivers {
+            set master [[$inst getMaster] getName]
+            set stronger ""
+            foreach sizes [list $clock_repair_buffers $clock_repair_gates] {
+                set index [lsearch -exact $sizes $master]
+                if {$index >= 0} { set stronger [lindex $sizes [expr {$index + 1}]] }
+            }
+            if {$stronger eq ""} {
+                puts [format "Clock slew: %s (%s) stays over %.1f ps" [$inst getName] $master $ceiling]
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            puts "Clock slew: [$inst getName] from $master to $stronger"
+            incr resized
+        }
+        puts [format "Clock slew: round %d, %d drivers of nets over %.1f ps, %d resized" \
+            $round [llength $drivers] $ceiling $resized]
+        if {!$resized} break
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -158,7 +158,9 @@ proc via_figures {label} {
 }
 via_figures before
 
-# Pins whose slew comes within the margin of the data limit
+# Pins whose slew comes within the margin of the data limit. An output port
+# stands for the pin that drives it: scan_out[48] read 71.6 ps in sign-off
+# with its port buffer left as it was.
 proc slow_pins {} {
     set_max_transition [expr {$::data_slew_limit * (1.0 - $::via_slew_margin / 100.0)}] [current_design]
     with_output_to_variable text { report_check_types -max_slew -violators }
@@ -166,6 +168,13 @@ proc slow_pins {} {
     set pins {}
     foreach {- pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} {
+            set term [[ord::get_db_block] findBTerm $pin_name]
+            if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+                set net [get_nets -quiet [string map {[ \\[ ] \\]} [[$term getNet] getName]]]
+                set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+            }
+        }
         if {$pin ne ""} { lappend pins $pin }
     }
     return $pins

@@ -195,6 +195,14 @@ set clock_trim_setup_room 40    ;# ps, least setup slack of the paths a trimmed 
 set clock_gate_leaf_clocks {entropy_clk}
 set clock_slew_limit       40      ;# ps, the SDC's
 
+# Tree buffers and clock gates whose nets reach the clock slew limit, less
+# the margin, take the next stronger of these in the tree stage; routed
+# drivers still within the ECO margin take a faster flavour
+set clock_tree_slew_margin 10      ;# percent, of the estimates after the tree
+set clock_repair_buffers   {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_repair_gates     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock_eco_slew_margin  3       ;# percent
+
 # ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------

@@ -99,6 +99,18 @@ set macro_clock_buffer  BUFx16f_ASAP7_75t_R
 set macro_lead_target   60      ;# ps
 set macro_tap_reach     60      ;# um, a longer tap gets a repeater halfway
 set macro_tap_repeater  BUFx12f_ASAP7_75t_R
+set macro_tap_stub      10      ;# um, first repeater from the tap's driver, for the 40 ps clock slew
+set macro_tap_spacing   50      ;# um, repeaters along the rest of a longer tap
+
+# Clock gates whose nets reach the SDC's clock slew limit, less the margin,
+# take the next stronger of these. Tree buffers keep their sizes: upsizing
+# them as well brought the registers' mean insertion 15.8 ps earlier, which
+# the top's paths into the partition paid for in setup.
+set clock_slew_limit       40      ;# ps, the SDC's
+set clock_tree_slew_margin 10      ;# percent
+set clock_repair_buffers   {}
+set clock_repair_gates     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock_eco_slew_margin  3       ;# percent, routed drivers still this near the limit take a faster flavour
 
 # ----------------------------------------------------------------------------
 # Timing repair
