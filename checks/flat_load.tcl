@@ -17,16 +17,8 @@ set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
-    }
-}
-foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram_256x64} {
-    read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $lib_dir $corner
 
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
