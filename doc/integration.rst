@@ -82,7 +82,10 @@ entropy_clk   296.0  216.2  168.3  284.7 to 299.3, 161.4 to 170.9
 
 In the same run the port registers stood within 19.8 ps of the mean for ``core_clk`` and
 6.4 ps for ``entropy_clk`` at SS, and the worst clock transition at a register was 23.1 ps at TT
-against the 40 ps limit.
+against the 40 ps limit. That limit holds on every clock pin, buffers and gates included, and
+run 24's layouts had 11 clock pins of each level over it at SS, which sign-off does not judge.
+From run 25 on the project's clock slew check holds both levels to it in both modes at SS, TT and
+FF (Checks, section 3.1).
 
 3 Port timing
 =============

@@ -330,10 +330,27 @@ where the run was routed; sign-off runs give sign-off's figures.
      - 0 edges short
      - 0
      - 117,682 placed cells
+   * - 25 clock slew
+     - lf_engine
+     - sign-off, release bars
+     - +0.6
+     - 0
+     - +8.5 (FF)
+     - 0 edges short
+     - 0
+     - 113,797 placed cells
+   * - 25 clock slew
+     - broom_lf
+     - sign-off, release bars (mutants open)
+     - +5.9
+     - 0
+     - +12.1 (FF)
+     - 0 edges short
+     - 0
+     - 116,921 placed cells
 
 Runs 02 and 03 were bench and mutant runs with no layout. The layout pictures
-``lf_engine_routed.png`` is drawn from run 22's final DEF and ``broom_lf_routed.png`` from
-run 24's. The
+``lf_engine_routed.png`` and ``broom_lf_routed.png`` are drawn from run 25's final DEFs. The
 trials of run 18 on the unused last-beat flag reached global route and detailed route and are
 described in its record. Run 19's and run 20's layouts belong to a revision that run 22 took up
 again with new top-level settings.

@@ -11,7 +11,7 @@ engine with two superblock buffers in eight SRAM macros), hardened once and plac
 
 ![Routed top broom_lf with its four partitions](runs/broom_lf_routed.png)
 
-The routed top of run 24 is shown, with the four partitions along the north edge and the
+The routed top of run 25 is shown, with the four partitions along the north edge and the
 thirteen line-buffer macros in facing pairs along the south edge. VP9 is not supported: its
 16-wide filter reads eight rows above in every plane, which needs 5,160 line-buffer words
 against the 3,328 of the thirteen macros (Broom-LF Specification, section 1).
@@ -22,28 +22,27 @@ The current RTL carries these changes over release 1.0: the partition's west str
 the returned strip's bank, chroma stays unfiltered when both luma frame levels are 0, and after
 a reset of one domain alone the packet decoder discards the mode-info stream ahead of the first
 packet and passes a frame unfiltered when the stream is empty and no packet is owed (Broom-LF
-Interface, section 6). Run 23 relaid the top for the last change. Run 24 added a last step to
-the top's ECO, which merges sibling leaf buffers that drive only clock gates on the entropy
-tree, so that its trunk keeps 95% on the trunk layers by the routed shapes, and ran `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit b773886 (`runs/24_entropy_trunk_signoff.rst`).
-The partition kept its layout of run 22 and is signed off. The top is not: every check of its
-release run passed except the mutant check, which catches 25 of 30 mutants where 26 are needed
-(`signoff/pending`). Proofs now show four of its five survivors out of reach of the top's pins,
-and the fifth rests on a timing argument (`tests/top_survivors.rst`). The steps of that run are
-listed below.
+Interface, section 6). Run 25 relaid both levels so that every clock pin stays under the 40 ps
+that the SDCs set on clock paths, at SS, TT and FF in both modes: run 24's layouts had 11 clock
+pins of each level over it at SS (up to 48.5 ps in the partition, 43.4 ps at the top), which the
+sign-off command's electrical check does not judge, so the project's own clock slew check
+(`checks/clock_slew.sh`) now stands in for it after each level's sign-off run. Run 25 then ran
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit b36fd92
+(`runs/25_clock_slew_signoff.rst`). The partition is signed off again; its setup margin at SS fell to +0.6 ps. The top is not: every check of its release run passed except the mutant check, which catches 25 of 30 mutants where 26 are needed (`signoff/pending`). Proofs show four of its five survivors out of reach of the top's pins, and the fifth rests on a timing argument (`tests/top_survivors.rst`). The steps of that run are listed below.
 
 | Step | Verdict | Figure |
 |---|---|---|
-| `signoff run signoff/lf_engine.toml --release` | SIGNOFF PASS, 29 checks | setup +4.5 ps at SS, hold +8.9 ps at FF |
-| `signoff run signoff/broom_lf.toml --release` | SIGNOFF FAIL, 29 passed, mutants failed (open item) | setup +2.7 ps at SS, hold +12.0 ps at FF |
-| `checks/flat_timing.sh broom_lf` | PASS | setup +12.3 ps, hold +8.9 ps; clock spread 92.3 ps |
+| `signoff run signoff/lf_engine.toml --release` | SIGNOFF PASS, 28 checks (`lock` N/A in the clean clone) | setup +0.6 ps at SS, hold +8.5 ps at FF |
+| `signoff run signoff/broom_lf.toml --release` | SIGNOFF FAIL, 28 passed, mutants failed (open item) | setup +5.9 ps at SS, hold +12.1 ps at FF |
+| `checks/clock_slew.sh` | PASS at both levels | no clock pin over 40 ps in func and shift at SS, TT, FF; slowest 39.2 ps (partition) and 38.4 ps (top) at SS |
+| `checks/flat_timing.sh broom_lf` | PASS | setup +8.5 ps, hold +8.6 ps; clock spread 91.0 ps |
 | `checks/scan_shift.sh lf_engine` | PASS | 36 chains of 565 to 587 flops |
-| `checks/scan_shift.sh broom_lf` | PASS | 172 chains of 268 to 587 flops, 96,992 scan flops |
+| `checks/scan_shift.sh broom_lf` | PASS | 172 chains of 270 to 587 flops, 96,992 scan flops |
 | `checks/reset_x.sh` | PASS | control outputs known in all 900 cycles |
-| `checks/slvt_share.py` | PASS at both levels | 14.7% and 22.7% |
+| `checks/slvt_share.py` | PASS at both levels | 14.6% and 23.0% |
 | `checks/trunk_share.py` | PASS at both levels | 99.3% on M5-M6, 98.5% on M6-M7 |
 | `checks/floorplan_sizes.py` | PASS at both levels | 55.4% utilization, channels 7.99 to 8.05 um |
-| `make handoff` | PASS | 17 views read back; top trunk report `core_clk` 96.1%, `entropy_clk` 95.7% on M6-M7 by routed shapes |
+| `make handoff` | PASS | 17 views read back; top trunk report `core_clk` 96.2%, `entropy_clk` 96.1% on M6-M7 by routed shapes |
 | `bash tests/top_survivors.sh` | PASS (run by hand at 831d81c) | proofs of mutants 1, 7, 9 and 18 with their controls; no steered west write in 28 top runs |
 | `bash tests/survivor_assertions.sh` | PASS (run by hand at 6a99d69) | proof of the partition's control mutant 109 and its control; four mutants stopped by their assertions |
 
@@ -72,12 +71,19 @@ What is open:
   so a case that catches it may exist, but none was built, and the design's bench is at its
   limit of 12 runs.
 - The top closes setup with little margin and only at the layout tool's high effort
-  (`flow/broom_lf/settings.tcl`): its ECO ended at +2.9 ps at SS, and changes before the ECO
-  move it by tens of picoseconds (run 23's first build -43.8 ps, run 24's first form of the
-  entropy trunk change -59.5 ps).
-- The entropy tree's register skew rose from 18.9 to 26.8 ps at SS with the merged leaf
-  buffers, and four of its gate-only leaf buffers stay apart, because merging them would take
-  their gates' slew past the margin (`runs/24_entropy_trunk_signoff.rst`).
+  (`flow/broom_lf/settings.tcl`): sign-off reads +5.9 ps at SS, and changes before the ECO
+  move it by tens of picoseconds (run 25's second form of the clock slew change -72.1 ps after
+  the routed repair).
+- The sign-off command checks the 40 ps clock limit only at the registers' clock pins at TT
+  (its clocks check) and slew elsewhere only against the 70 ps data limit (its electrical
+  check), so buffers' and gates' clock pins at SS went unjudged up to run 24, when 11 of each
+  level were over. `checks/clock_slew.sh` stands in after each level's run and passes both
+  levels of run 25 (slowest 39.2 ps in the partition, 38.4 ps at the top, at SS); the known
+  items `broom_lf:electrical:slew/func/SS`, `broom_lf:electrical:slew/shift/SS` and
+  `lf_engine:electrical:slew/{func,shift}/{SS,TT,FF}` read 0 pins over by that check.
+- The ECO's merge of the entropy tree's gate-only leaf buffers merged none in run 25 (three
+  refused on slew); the entropy trunk reads 96.1% on the trunk layers and its register skew
+  20.9 ps at SS (`runs/25_clock_slew_signoff.rst`).
 - The partition's own bench leaves four survivors of its draw: 32 (`reset` stuck at 1 in the
   logic of `pixel_last`) and control mutants 105, 108 and 109 in the west ready register and
   the west arrivals. The pin bench catches the first three, and a proof shows 109 out of reach
@@ -88,9 +94,9 @@ What is open:
   section 4).
 - The top's reset sweep, the runs of a reset of one domain alone and the partition's pin bench
   count outside a release only, since the design's bench holds its limit of 12 runs.
-- The thinnest margins are the top's setup at SS (+2.7 ps), the partition's setup at SS
-  (+4.5 ps), the partition's hold at FF (+8.9 ps) and the top's drop (0.92% of its 1%
-  share).
+- The thinnest margins are the partition's setup at SS (+0.6 ps, a port path from the east
+  strip), the top's setup at SS (+5.9 ps), the partition's hold at FF (+8.5 ps), the slowest
+  clock pins (39.2 and 38.4 ps against 40) and the top's drop (0.92% of its 1% share).
 - Both levels are far above the requirements' cell estimates. The planned sizes were corrected
   from the first synthesis (Broom-LF Specification, section 11).
 
@@ -98,33 +104,33 @@ What is open:
 
 The table holds every target of the specification against the last measured figure and the run
 that measured it. Runs are described in `runs/`. Sign-off figures come from the release-bar runs
-of run 24 at both levels (`make signoff` from a clean clone).
+of run 25 at both levels (`make signoff` from a clean clone).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Engine cycles, worst-case superblock | at most 3,400 | 3,277 | bench, workload run |
 | Cycles between output units, sustained | at most 850 | 787 (5.7 Gpixel/s of luma) | bench, workload run |
-| Partition setup, SS / FF, func | no negative slack | +4.5 / +182.7 ps (shift +3,641 / +3,819 ps) | sign-off, run 24 (layout of run 22) |
-| Partition hold, SS / FF | no negative slack | +24.1 / +8.9 ps in func and shift | sign-off, run 24 |
-| Top setup, SS / FF, func | no negative slack | +2.7 / +273.8 ps (shift +293.4 / +573.1 ps), TNS 0 | sign-off, run 24 |
-| Top hold, SS / FF | no negative slack | +31.7 / +12.0 ps in func and shift | sign-off, run 24 |
-| Flat timing across both levels, register paths | no negative slack | func SS +12.3 / +24.1 ps (setup / hold), FF +386.0 / +8.9; shift SS +389.9 / +24.1, FF +639.6 / +8.9 | checks/flat_timing.sh, run 24 |
-| Transition, data and clock | 70 ps, 40 ps | both levels pass (partition data 60.6 ps at SS, clock 21.9 ps at TT; top data 68.3 ps at SS on `scan_out[48]`, clock 23.4 ps) | sign-off, run 24 |
-| Clock skew at the registers | at most 100 ps | registers of one clock across both levels within 92.3 ps at SS and 49.3 ps at FF, port registers at the partition pins 84.9 and 47.9 ps (flat, SRAM clock pins led on purpose and left out); sign-off reads 78.0 ps for the partition and 87.9 ps for the top's own registers | checks/flat_timing.sh and sign-off, run 24 |
-| Partition utilization | 56% | 55.4% routed | sign-off, run 24 |
-| Die area | at most 51,700 and 432,000 um2 | 51,560 and 431,260 um2 | sign-off goals, run 24 |
-| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 24 |
-| Trunk wire on trunk layers | at least 95% | DEF centrelines: partition 99.3% (M5-M6), top 98.5% (M6-M7). Routed shapes with via landings (trunk report): partition 97.0%; top `core_clk` 96.1% and `entropy_clk` 95.7% | checks/trunk_share.py and the trunk report, run 24 |
-| SLVT share | at most 25% of cells | partition 14.7%, top 22.7% | checks/slvt_share.py, run 24 |
-| Static IR drop per level | 1.0% | partition 0.51% (VSS), 0.39% (VDD); top 0.92% | sign-off, run 24 |
-| Scan chains | at most about 600 flops | partition 36 of 565-587, top 172 of 268-587, each shifted through in simulation | checks/scan_shift.sh, run 24 |
+| Partition setup, SS / FF, func | no negative slack | +0.6 / +179.4 ps (shift +3,637 / +3,816 ps) | sign-off, run 25 |
+| Partition hold, SS / FF | no negative slack | +23.1 / +8.5 ps in func and shift | sign-off, run 25 |
+| Top setup, SS / FF, func | no negative slack | +5.9 / +263.2 ps (shift +338.6 / +592.4 ps), TNS 0 | sign-off, run 25 |
+| Top hold, SS / FF | no negative slack | +34.4 / +12.1 ps in func and shift | sign-off, run 25 |
+| Flat timing across both levels, register paths | no negative slack | func SS +8.5 / +23.6 ps (setup / hold), FF +385.8 / +8.6; shift SS +353.0 / +23.6, FF +633.5 / +8.6 | checks/flat_timing.sh, run 25 |
+| Transition, data and clock | 70 ps, 40 ps | data: partition 60.5 ps, top 65.2 ps on `scan_out[48]`, at SS (sign-off); clock: no pin over 40 ps at SS, TT or FF in either mode, slowest 39.2 ps (partition) and 38.4 ps (top) at SS | sign-off and checks/clock_slew.sh, run 25 |
+| Clock skew at the registers | at most 100 ps | registers of one clock across both levels within 91.0 ps at SS and 47.0 ps at FF, port registers at the partition pins 83.8 and 43.1 ps (flat, SRAM clock pins led on purpose and left out); sign-off reads 55.2 ps for the partition and 81.9 ps for the top's own registers | checks/flat_timing.sh and sign-off, run 25 |
+| Partition utilization | 56% | 55.3% routed | sign-off, run 25 |
+| Die area | at most 51,700 and 432,000 um2 | 51,560 and 431,256 um2 | sign-off goals, run 25 |
+| Top channels | at most 10 um | 7.99 to 8.05 um | checks/floorplan_sizes.py, run 25 |
+| Trunk wire on trunk layers | at least 95% | DEF centrelines: partition 99.3% (M5-M6), top 98.5% (M6-M7). Routed shapes with via landings (trunk report): partition 97.1%; top `core_clk` 96.2% and `entropy_clk` 96.1% | checks/trunk_share.py and the trunk report, run 25 |
+| SLVT share | at most 25% of cells | partition 14.6%, top 23.0% | checks/slvt_share.py, run 25 |
+| Static IR drop per level | 1.0% | partition 0.50% (VSS), 0.48% (VDD); top 0.92% | sign-off, run 25 |
+| Scan chains | at most about 600 flops | partition 36 of 565-587, top 172 of 270-587, each shifted through in simulation | checks/scan_shift.sh, run 25 |
 | Line-buffer read to engine port | at most 5 cycles | 4 cycles | line-buffer unit bench |
 | Strip hop | at most 4 cycles | 1 between neighbours, 4 on the closing link | top RTL |
-| Coverage, lines and branches | 90% | partition 99.8%, 99.2%; top 98.7%, 98.6% (own bench alone) | sign-off, run 24 |
-| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 25 and 17, which misses the first bar (`signoff/pending`) | sign-off, run 24 |
-| Synthesized cells, partition / top | estimate 26,000 / 17,000; planned 60,000 / 26,000 (size check at 1.5 times) | 59,852 / 25,721 | sign-off, run 24 |
-| Placed cells, partition / top | estimate 26,000 / 17,000, about 121,000 for the block; no planned size | 114,271 / 117,682, 4 x 114,271 + 117,682 = 574,766 for the block | sign-off, run 24 (Broom-LF Specification, section 11) |
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top FAIL on its mutant check alone (29 checks passed), both at the release bars | run 24 |
+| Coverage, lines and branches | 90% | partition 99.8%, 99.2%; top 98.7%, 98.6% (own bench alone) | sign-off, run 25 |
+| Mutants, overall and control | 26 of 30, 14 of 20 | partition 28 and 16; top 25 and 17, which misses the first bar (`signoff/pending`) | sign-off, run 25 |
+| Synthesized cells, partition / top | estimate 26,000 / 17,000; planned 60,000 / 26,000 (size check at 1.5 times) | 59,852 / 25,721 | sign-off, run 25 |
+| Placed cells, partition / top | estimate 26,000 / 17,000, about 121,000 for the block; no planned size | 113,797 / 116,921, 4 x 113,797 + 116,921 = 572,109 for the block | sign-off, run 25 (Broom-LF Specification, section 11) |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top FAIL on its mutant check alone (28 checks passed), both at the release bars | run 25 |
 
 ## Use
 
